@@ -76,8 +76,11 @@ set_false_path -hold -from [get_clocks clk_pix] -to $level_syncs
 # The request passes the two synchronizer stages on the first two clk_pix
 # edges after the launch and the access is taken on the third, so the fields
 # have at least two pixel periods. The bound keeps 83 ps of that for skew.
-set_max_delay 1600 -ignore_clock_latency -from $held_fields -to [get_clocks clk_pix]
-set_false_path -hold -from $held_fields -to [get_clocks clk_pix]
+# It ends at the pixel registers, because here the scan outputs are timed
+# against clk_pix too and the last flop of chain 7 is a held field.
+set pixel_registers [all_registers -clock clk_pix]
+set_max_delay 1600 -ignore_clock_latency -from $held_fields -to $pixel_registers
+set_false_path -hold -from $held_fields -to $pixel_registers
 
 # Held read data, taken into cfg_rdata after the acknowledge
 set_max_delay 841.75 -ignore_clock_latency -from $held_rdata -to [get_clocks clk_cfg]

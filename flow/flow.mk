@@ -142,7 +142,8 @@ clock-report:
 
 # The chains are stitched on the repaired placement. The stage also writes
 # the chain table and the netlist that the shift simulation reads.
-scan_stitch_inputs = $(PLACE_DIR)/place_repair.odb
+scan_stitch_inputs = $(PLACE_DIR)/place_repair.odb $(SYNTH_ROOT)/constraints/mauchline_sr_func.sdc \
+                     $(SYNTH_ROOT)/constraints/mauchline_sr_flow.sdc
 $(eval $(call place_stage,scan_stitch))
 
 SCAN_NETLIST := $(PLACE_DIR)/scan_stitch.v
@@ -167,7 +168,7 @@ scan-sim-bad: $(PLACE_DIR)/scan_stitch.odb
 ROUTE_DIR     := $(FLOW_BUILD)/route
 FINAL_DIR     := $(FLOW_BUILD)/final
 ROUTE_SCRIPTS := $(SYNTH_ROOT)/flow/scripts
-ROUTE_SDC     := $(SYNTH_ROOT)/constraints/mauchline_sr_func.sdc
+ROUTE_SDC     := $(SYNTH_ROOT)/constraints/mauchline_sr_func.sdc $(SYNTH_ROOT)/constraints/mauchline_sr_flow.sdc
 
 # The tree starts from the scan-stitched database, which make builds first.
 CTS_START ?= $(PLACE_DIR)/scan_stitch.odb

@@ -21,8 +21,8 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes $setup_passes
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -max_passes $setup_passes
+repair_timing -hold -setup_margin $route_setup_margin -hold_margin $hold_margin -max_buffer_percent 20
 detailed_placement -max_displacement {2000 400}
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $route_dir/congestion_repair.rpt

@@ -39,10 +39,11 @@ proc read_corner_libraries {} {
 }
 
 # The port budgets follow the built tree, so every stage from here reads the
-# SDC with the tree marked as built.
+# SDC with the tree marked as built. The flow's file leaves the scan enable
+# free.
 proc read_tree_constraints {} {
   set ::clock_tree_built 1
-  read_constraints
+  read_constraints $::flow_sdc
 }
 
 proc report_corner_timing {stage} {
@@ -63,8 +64,9 @@ set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set macro_buffer BUFx8_ASAP7_75t_L
 
 # REPAIR
-set hold_margin 5.0        ;# ps, over the SDC's 8 ps of uncertainty
+set hold_margin 10.0       ;# ps, over the SDC's 8 ps of uncertainty
 set setup_passes 400
+set route_setup_margin 10.0 ;# ps, for the extracted channel wires after global route
 
 # GLOBAL ROUTE
 set layer_adjustment 0.25  ;# the platform's

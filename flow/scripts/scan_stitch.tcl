@@ -227,6 +227,18 @@ if {[llength [$zero getITerms]] == 1 && [llength [$zero getBTerms]] == 0} {
 }
 puts [format "scan stitch: %d flops in %d chains, %.0f um of chain" [llength $flops] [expr {$pix_chains + 1}] $wire_total]
 
+# TIE CELLS
+# Synthesis leaves one tie cell for every constant bit in the block, so each
+# load gets its own beside it.
+repair_tie_fanout -separation 1.0 [lindex [get_lib_pins */TIELOx1_ASAP7_75t_L/L] 0]
+
+# PORT BUFFERS
+# Every switching port gets a buffer of its own at the pin. The flow's
+# constraints are read first, so that the clock pins are left alone while
+# the scan enable, free there, is buffered too.
+read_constraints $flow_sdc
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
+
 # LEGALIZATION
 detailed_placement -max_displacement {2000 400}
 check_placement -verbose

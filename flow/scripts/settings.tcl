@@ -88,15 +88,19 @@ set min_clock_layer M4
 # PLACEMENT
 set place_density 0.60
 set func_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/mauchline_sr_func.sdc"}]
+set flow_sdc constraints/mauchline_sr_flow.sdc
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 
 # A warning while the SDC is read is mostly a name that matches nothing, and
 # the constraint is then silently lost, so it stops the flow.
-proc read_constraints {} {
-  tee -variable sdc_log [list read_sdc $::func_sdc]
+proc read_constraints {{sdc {}}} {
+  if {$sdc eq ""} {
+    set sdc $::func_sdc
+  }
+  tee -variable sdc_log [list read_sdc $sdc]
   set warnings [regexp -all -inline -line {^.*(?:WARNING|Warning|ERROR|Error).*$} $sdc_log]
   if {$warnings ne {}} {
-    utl::error FLW 401 "[llength $warnings] warnings reading $::func_sdc:\n[join $warnings \n]"
+    utl::error FLW 401 "[llength $warnings] warnings reading $sdc:\n[join $warnings \n]"
   }
   source $::platform_dir/setRC.tcl
   # The platform's clock wire is the thin layers' 51 ohm/um. The trunk is
