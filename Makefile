@@ -18,9 +18,10 @@ model:
 
 # FUNCTION
 # The bench, coverage and mutants of signoff, each in its own folder, since a
-# run empties its folder.
+# run empties its folder. Coverage is measured on every change since the RTL
+# freeze.
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/function -j $(NUM_CORES)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage --out build/signoff/function -j $(NUM_CORES)
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/mutants -j $(NUM_CORES)
