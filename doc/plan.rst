@@ -1291,6 +1291,17 @@ from the pixel clock and from the Vt and scan targets.
      - every flop is named after its register bit
        (``u_cfg.hold_addr[3]_reg``), so that equivalence pairs registers by
        name
+   * - register arrays
+     - ``memory_collect`` and ``memory_map`` before ``synth``
+     - the front end reads an unpacked register array as a memory, and
+       synth's memory passes join neighbouring elements into wide words.
+       Mapped first, each element keeps its own flops and name
+       (``u_hash.gradient_x[4][0]_reg``)
+   * - ``keep`` on ``u_line_grid.row_source``
+     - set between the coarse and fine passes
+     - the four one-hot row selects hold equal bits in rotation, and a
+       merged copy would load two rows of the macro read path and leave the
+       rows behind it unproved against the RTL
 
 We compared ABC's two scripts on the first complete RTL, at SS with ideal
 clocks and no wires. The area script meets the pixel period, and the speed
@@ -1329,7 +1340,13 @@ Clocks and modes
 The constraints are written in ps and fF, one file per mode
 (``constraints/mauchline_sr_func.sdc`` and
 ``constraints/mauchline_sr_shift.sdc``). Sign-off reads them on the flat
-layout, and the flow reads the same files at every stage.
+layout. The flow reads the functional file up to scan stitching, and from
+then on ``constraints/mauchline_sr_flow.sdc``, which sources it and leaves
+``scan_en`` free. The enable net is then buffered like any other net, and
+the scan ports get the shift mode's minimum delays against the clock of
+their chain, so that repair covers shift hold as well. The flow repairs
+setup only at the functional period, because shift gives ten times the
+period.
 
 .. list-table::
    :header-rows: 1
@@ -1891,6 +1908,10 @@ Ports
      - out
      - QN of the last flop of chain ``i``, through a ``BUFx4`` placed beside it
 
+Every switching port, scan pins included, gets a ``BUFx4_ASAP7_75t_R`` at
+its pin in the stitching stage, and every constant input of a cell gets its
+own tie cell beside it, since synthesis leaves one tie cell for the block.
+
 The scan pins are placed on the south edge east of the register port. The RTL
 declares them, ties ``scan_out`` low and leaves ``scan_in`` open, so sign-off
 lists them as inserted ports and compares the netlist with ``scan_en`` held
@@ -1902,7 +1923,9 @@ Constraints
 - ``shift``: both clocks at 10 ns. ``scan_in`` and ``scan_out`` have 4.0 ns
   each way against ``clk_pix`` at its mean arrival. The ``clk_cfg`` chain is
   timed against ``clk_pix`` as well, because the tester drives both clock pins
-  from one source.
+  from one source. The held-field bound of the register port ends at the
+  pixel registers, because the last flop of chain 7 is a held field and its
+  path to ``scan_out[7]`` is a shift path.
 - ``func``: ``scan_in`` is bounded to 841.75 ps with no hold check and
   ``scan_out`` to 841.75 ps, as static pins. The bound applies once the chains
   are stitched.
