@@ -1739,21 +1739,31 @@ Clock tree as built
 
 The tree is built by ``flow/scripts/clock_tree.tcl`` on the scan-stitched
 placement (``scan_stitch.odb``, or ``place_repair.odb`` where that stage has
-not run). It has four parts:
+not run). It has five parts:
 
 - A trunk of three BUFx12f (LVT) from the ``clk_pix`` pin in the SW corner
   to the centre of the registers and gates, one buffer at the pin and one
   about every 60 um. Its end net is the tap.
-- The tree builder's trees below the tap, with the 55 leaf gates as sinks
-  of their own small tree and the plain registers on a second one. Every
-  gate output net is listed, so every gated register is on a tree. Dummy
-  loads are not used, and the builder's latency balancer is not used
-  either, since it delays the plain registers to the gated ones.
+- The tree builder's tree below the tap for the plain registers. The gates
+  are taken off the tap before the build, because the builder treats them
+  like macros there and hangs every plain register one level lower. Dummy
+  loads and the builder's latency balancer are not used.
+- The tree builder's trees below each gate output, so every gated register
+  is on a tree. A register more than 30 um from its leaf buffer moves to a
+  nearer leaf of the same tree, or gets a buffer of its own. A gate whose
+  registers spread over more than 150 um (the ``row_word`` gate, whose 120
+  registers span 308 um) gets its own tree of root, region and leaf buffers
+  instead, since the builder's H-tree left 160 um leaf nets there.
+- A gate feed from the input of the last trunk stage. Five region buffers
+  beside that stage drive group buffers placed beside the gates. A gated
+  register sits two stages below its gate's feed, so the feed starts one
+  trunk stage early, and no register net carries a gate branch. Gates whose
+  registers still arrive more than 15 ps late move up to their region
+  buffer, and those more than 30 ps early get one more buffer.
 - The eight SRAM clock pins are taken off before the build. Each gets a
-  BUFx8 at the channel mouth below its pin, hung on a register tree net.
-- Each gate and SRAM branch is then moved to the tree net whose arrival,
-  with the branch's own depth, comes closest to the plain registers' mean.
-  A second pass moves again the branches still more than 15 ps off.
+  BUFx8 at the channel mouth below its pin, hung on the register tree net
+  whose arrival, with the branch, comes closest to the plain registers'
+  mean.
 
 Read-data registers that placement leaves up the macro channels are moved
 to the channel mouths before the build, so that the data, which has slack,
@@ -1762,37 +1772,47 @@ runs down the channel and the clock does not.
 After the tree the SDC is read again with ``clock_tree_built`` set, so that
 the port budgets count from the mean arrival at the registers.
 
-.. list-table:: ``clk_pix`` as built, SS, placement parasitics
+.. list-table:: ``clk_pix`` on route-13's stitched placement, SS, placement parasitics
    :header-rows: 1
 
    * - figure
-     - measured
+     - gates on register nets (route-13)
+     - gate feed (as built)
      - limit
    * - insertion, latest register or SRAM pin
      - 365.4 ps
+     - 326.4 ps
      - 350 ps
    * - earliest register
      - 286.0 ps
+     - 264.5 ps
      -
    * - mean over registers
      - 331.0 ps
+     - 297.1 ps
      -
    * - skew
      - 79.4 ps
+     - 62.0 ps
      - 80 ps
    * - port registers against the mean
      - 15.3 ps
+     - 9.9 ps
      - 30 ps
+   * - worst clock-pin slew, TT
+     - 187.0 ps
+     - 27.3 ps
+     - 60 ps
+   * - hold buffers in the repair after the tree
+     - 3,405
+     - 3,634
+     -
 
 ``clk_cfg`` has 133 registers, 126.8 ps of insertion and 6.3 ps of skew.
-The tree has 917 clock buffers. Every figure is an estimate until the
-signoff run extracts the routed clock nets.
-
-The tree is 15 ps over the insertion limit. Moving a gate up the tree puts
-its branch wire on the shared upper nets, and the plain registers behind
-them came about 60 ps later (287 ps to 350 ps mean). The next change is a
-gate feed of its own from the trunk, with buffers near each group of gates,
-so that the plain registers' nets carry no gate branches.
+The tree has 928 clock buffers. SLVT tree buffers gave 298.4 ps of insertion
+but 77.6 ps of skew, since the LVT gates do not speed up with them, so the
+tree stays LVT. Every figure here is an estimate until sign-off extracts the
+routed clock nets; the figures of the routed block are in the runs table.
 
 Routing
 ~~~~~~~
