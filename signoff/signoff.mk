@@ -35,9 +35,11 @@ signoff:
 	@$(MAKE) --no-print-directory signoff-summary
 
 # The command's verdict is read from its last line. OPEN exits 0, because
-# every failure it saw stands in the pending list.
+# every failure it saw stands in the pending list. SIGNOFF_ARGS=--record
+# renews runs/signoff.csv after a change that moves the main figures.
+SIGNOFF_ARGS ?=
 signoff-full:
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_FULL) -j $(NUM_CORES)
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_FULL) -j $(NUM_CORES) $(SIGNOFF_ARGS)
 
 # Insertion delay and skew of the final database, with the routed clock tree.
 clock-final:
