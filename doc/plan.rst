@@ -2272,3 +2272,36 @@ column of the last row at the centre, and the column before it is then always
 a column of the same row with the same valid tag, so no input can show the
 change. The check's proof did not settle it within its time, so it stays
 listed as a survivor.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 11d692d (``rtl/`` and the KERNEL_TAPS of 13).
+The first full pass through scan, the clock tree, routing and sign-off
+called for no further RTL change. Its misses were in synthesis (register
+arrays named by word, which the comparison with the RTL could not pair),
+in the flow (scan enable, port buffers, tie cells, the clock tree, repair
+margins) and in the shift constraints, and each was fixed there. The review
+table has no open row, and every bench run passes.
+
+From the freeze on, an RTL change needs a reason from a report, a review row
+or a failing test, and the reason goes with the change.
+
+The outline is fixed with the RTL, at 53% utilization and 1.4:1, long side
+north-south:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - width (um)
+     - height (um)
+     - area (um2)
+   * - core
+     - 199.746
+     - 279.720
+     - 55,873
+   * - die
+     - 201.906
+     - 281.880
+     - 56,913
