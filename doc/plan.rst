@@ -1343,8 +1343,9 @@ The constraints are written in ps and fF, one file per mode
 layout. The flow reads the functional file up to scan stitching, and from
 then on ``constraints/mauchline_sr_flow.sdc``, which sources it and leaves
 ``scan_en`` free. The enable net is then buffered like any other net, and
-the scan ports get the shift mode's minimum delays against the clock of
-their chain, so that repair covers shift hold as well. The flow repairs
+the scan inputs get the shift mode's minimum delay against the clock of
+their chain, so that repair covers shift hold as well. The scan outputs keep
+their functional bound, which is the tighter one. The flow repairs
 setup only at the functional period, because shift gives ten times the
 period.
 

@@ -10,7 +10,7 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # ELECTRICAL REPAIR
-repair_design
+repair_design -slew_margin $slew_margin
 
 # SETUP AND HOLD REPAIR
 # Setup is repaired first, against the SS views, and hold after it at both

@@ -20,7 +20,7 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -max_passes $setup_passes
 repair_timing -hold -setup_margin $route_setup_margin -hold_margin $hold_margin -max_buffer_percent 20
 detailed_placement -max_displacement {2000 400}

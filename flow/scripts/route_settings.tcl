@@ -66,6 +66,7 @@ set macro_buffer BUFx8_ASAP7_75t_L
 # REPAIR
 set hold_margin 10.0       ;# ps, over the SDC's 8 ps of uncertainty
 set setup_passes 400
+set slew_margin 20          ;# percent, routed wires came 6% over the estimate
 set route_setup_margin 10.0 ;# ps, for the extracted channel wires after global route
 
 # GLOBAL ROUTE
