@@ -4,8 +4,9 @@ Runs
 Each run is named after its stage and tap count. Figures are at SS
 (0.63 V, 100 C) with the func SDC (5% derates, 25 ps setup uncertainty),
 placement parasitics and the typical-only SRAM views derated by 10%, so every
-slack here is an estimate until routing. "not run" means the step was not
-reached or not measured.
+slack here is an estimate until routing. Sign-off figures are extracted, and
+those that touch a macro still rest on the typical-only views. "not run"
+means the step was not reached or not measured.
 
 .. list-table::
    :header-rows: 1
@@ -112,7 +113,7 @@ reached or not measured.
      - placed timing
    * - ``route-13``
      - 1b70fc9 netlist; stage scripts of 9a39fba and later
-     - detailed routing, finish, full sign-off (running)
+     - detailed routing, finish, full sign-off (stopped)
      - after global-route repair +1.8; sign-off setup func SS -21.6
      - sign-off 9 endpoints, -0.095
      - sign-off func FF -10.6, SS -9.8
@@ -121,3 +122,33 @@ reached or not measured.
      - 57,101 cells after tree repair; insertion 365.4 ps, skew 79.4 ps
      - first routing
 
+   * - ``signoff-1``
+     - fba54e9, clean clone
+     - ``make signoff``: GDS, sign-off, own checks
+     - sign-off setup func SS -21.7
+     - sign-off 8 endpoints
+     - sign-off func FF -10.8; shift SS -70.5
+     - 0 on every layer
+     - 0 router violations, 0 sign-off DRC
+     - 50,636 placed cells; insertion 365.4 ps, skew 79.4 ps
+     - sign-off from a clean checkout
+   * - ``route-dev2``
+     - fee97fa netlist and flow, tree of 909b91b
+     - detailed routing, finish, sign-off timing, electrical, clocks, rtl
+     - sign-off setup func SS -0.6; scan_out[4] -25.4
+     - not recorded
+     - sign-off func FF -1.6
+     - 0 on every layer
+     - 0 router violations
+     - 57 pins up to 20 ps over slew
+     - sign-off from a clean checkout
+   * - ``signoff-2``
+     - fced377, clean clone
+     - ``make signoff``: GDS, sign-off, own checks
+     - sign-off setup func SS +12.1, shift SS +617.0
+     - 0
+     - sign-off func and shift FF -3.3 (6 endpoints), SS +12.8
+     - 0 on every layer (9.58% usage)
+     - 0 router violations, 0 sign-off DRC
+     - 47,740 synthesized, 53,688 placed cells; insertion 346.3 ps, skew 101.9 ps
+     - sign-off from a clean checkout
