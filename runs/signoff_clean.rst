@@ -151,5 +151,12 @@ What stayed open:
   needs its hold time at every corner, and the flow's 10 ps of margin on
   estimated wires was 3.3 ps short after extraction.
 - The routed tree's skew of 101.9 ps in the project's report, against 62 ps
-  on the placement. The earliest registers came 47 ps before the mean on
-  the final database; the cause was not found in this run.
+  after the tree was built. Both ends are narrow. At the early end one
+  register (``u_cfg.kernel_write_data[134]_reg``, 244.4 ps) stands 16 ps
+  before the next (``u_line_grid.lane_data``, 260.9 ps), so it has most
+  likely been moved beside its leaf buffer by the repair legalization. At
+  the late end the ``row_word`` registers on the word gate's own tree
+  arrive up to 346.3 ps, 55 ps after the mean of 291.0 ps. Without the one
+  register the skew would be 85.4 ps, so the word gate's tree needs one
+  stage less. Sign-off's own figure for the skew on extracted wires is
+  87.3 ps.
