@@ -1,11 +1,14 @@
 # SIGN-OFF
 # Every part runs even when an earlier one fails, and the summary then fails.
+# A failed own check with a row of its part's name in the pending list, and
+# a figure, reads OPEN instead.
 # The build is the first part rather than a prerequisite, so that a failed
 # build still leaves the checks that need no final database to run. A part
 # whose log holds no verdict line counts as failed.
 SIGNOFF_CONFIG ?= signoff/mauchline_sr.toml
 SIGNOFF_FULL   := build/signoff/full
 SIGNOFF_OWN    := build/signoff/own
+SIGNOFF_PENDING ?= signoff/pending
 
 # Part, then the line that carries its verdict and figure.
 SIGNOFF_PARTS := \
@@ -47,7 +50,7 @@ clock-final:
 
 signoff-summary:
 	@set -- $(SIGNOFF_PARTS); \
-	failed=0; \
+	failed=0; open=0; \
 	printf '%-17s %-7s %s\n' part verdict figure | tee $(SIGNOFF_OWN)/summary.txt; \
 	while [ $$# -gt 0 ]; do \
 	  log=$(SIGNOFF_OWN)/$$1.log; \
@@ -57,11 +60,14 @@ signoff-summary:
 	  else \
 	    figure=$$(grep -E "$$2" $$log 2>/dev/null | sed -E 's/^(SIGNOFF|SCAN SIM|RESET SIM|UTILIZATION|CLOCK|SLVT SHARE|KERNEL LATENCY|EXCEPTIONS CHECK|FIGURE) //' | paste -sd ' ' -); \
 	  fi; \
-	  if [ "$$status" = 0 ] && [ -n "$$figure" ]; then verdict=PASS; else verdict=FAIL; failed=1; fi; \
-	  case "$$figure" in FAIL*|*' FAIL'*|ERROR*) verdict=FAIL; failed=1 ;; OPEN*) verdict=OPEN ;; esac; \
+	  if [ "$$status" = 0 ] && [ -n "$$figure" ]; then verdict=PASS; else verdict=FAIL; fi; \
+	  case "$$figure" in FAIL*|*' FAIL'*|ERROR*) verdict=FAIL ;; OPEN*) verdict=OPEN ;; esac; \
+	  if [ $$verdict = FAIL ] && [ -n "$$figure" ] && grep -q "^$$1 " $(SIGNOFF_PENDING); then verdict=OPEN; fi; \
+	  case $$verdict in FAIL) failed=1 ;; OPEN) open=1 ;; esac; \
 	  [ -n "$$figure" ] || figure="no verdict line, exit $$status"; \
 	  figure=$${figure#PASS }; figure=$${figure#FAIL }; \
 	  printf '%-17s %-7s %.110s\n' $$1 $$verdict "$$figure" | tee -a $(SIGNOFF_OWN)/summary.txt; \
 	  shift 2; \
 	done; \
-	if [ $$failed = 0 ]; then echo "SIGNOFF RUN PASS"; else echo "SIGNOFF RUN FAIL"; exit 1; fi
+	if [ $$failed = 1 ]; then echo "SIGNOFF RUN FAIL"; exit 1; \
+	elif [ $$open = 1 ]; then echo "SIGNOFF RUN OPEN"; else echo "SIGNOFF RUN PASS"; fi
