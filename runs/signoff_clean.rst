@@ -68,7 +68,30 @@ that no longer had a miss under them::
     fail pending/*: nothing fails under the pending row mauchline_sr:rtl: remove the row
 
 The rows were removed and the run's figures written to ``runs/signoff.csv``
-(``--record``). The worst paths per mode and corner, extracted, with the
+(``--record``). ``make signoff`` was then run again in the same checkout on
+commit 1023673. Every stage was up to date, so only sign-off and the own
+checks ran again, and the verdict was open on the one hold miss::
+
+    SIGNOFF OPEN mauchline_sr (not signed off): 27 passed; open: slack
+    PASS  record       16 of 16 items passed, 0 s
+
+The project's summary (``build/signoff/own/summary.txt``) read, once the
+pending row of the clock report was named after its part::
+
+    signoff-full      OPEN    OPEN mauchline_sr (not signed off): 27 passed; open: slack
+    scan-sim          PASS    PASS
+    reset-sim         PASS    PASS
+    utilization       PASS    placed 53.08% final 54.73%, target 53% +-1.5 on the placed design
+    clock-final       OPEN    clk_pix.insertion 346.3 ps limit 350.0 PASS clk_pix.skew 101.9 ps limit 80.0 FAIL
+    slvt-share        PASS    18.84% (10117 of 53688 cells), limit 28.0%
+    kernel-latency    PASS    9 edges from u_hash.kernel_addr to u_out_port.out_data, limit 10
+    exceptions-check  PASS    func 18338 paths from 747 starts, none covered; shift 18323 paths from 747 starts, none covered
+    full-frame        PASS    full_frame_cycles 8307883 FULL FRAME PASS
+    SIGNOFF RUN OPEN
+
+With an empty pending list the same summary reads ``SIGNOFF RUN FAIL``.
+
+The worst paths per mode and corner, extracted, with the
 typical-only SRAM views (so every figure that touches a macro is an
 estimate):
 
@@ -135,7 +158,7 @@ violations) in 47 minutes.
    * - SLVT share
      - 18.84% (10,117 of 53,688 cells)
    * - static IR drop (sign-off, estimate)
-     - VDD 0.61%, VSS 0.62% (against 3%)
+     - VDD 0.53%, VSS 0.62% (against 3%)
    * - power at TT (sign-off, estimate)
      - 67.6 mW, 49.8 mW of it the macros' stated power
    * - clock, own report at SS on the final database
@@ -144,6 +167,10 @@ violations) in 47 minutes.
      - mean arrival 244.9 ps, clock-pin slew 29.7 ps at TT, port skew 50.7 ps
    * - frame cycles (one full frame on RTL)
      - 8,307,883
+   * - mutants, coverage
+     - 29 of 30 and 20 of 20 caught; 100% of 1,267 lines and 430 branches
+   * - DRC
+     - 0 violations of 258 rules
 
 What stayed open:
 
