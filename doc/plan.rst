@@ -1841,12 +1841,31 @@ free for the chip's grid. Global routing uses the platform's derating of
    * - detailed route, 8 threads
      - ``detail_route.tcl``
      - ``route/detail_route.odb``
+   * - ECO on extracted parasitics (``make eco``, not yet in
+       ``make signoff``)
+     - ``eco.tcl``
+     - ``route/eco.odb``
    * - antenna check, fill, final database, DEF and GDS
      - ``finish.tcl``
      - ``final/final.odb``
 
 Setup is repaired against the SS views and hold at both SS and FF, with
-5 ps of margin over the SDC's 8 ps hold uncertainty. The fakeram inputs need
+10 ps of margin over the SDC's 8 ps hold uncertainty, and with 10 ps of
+setup margin at global route. Both margins and a 20% slew margin in
+``repair_design`` cover the gap between estimated and extracted wires that
+the first routed run showed.
+
+The ECO stage fixes the last violations on the routed database. It
+extracts with OpenRCX, reads the SPEF at SS and FF, repairs setup (3 ps of
+margin) and hold inside an incremental global route, and legalizes only the
+new and resized cells. It then removes every signal wire and routes the
+block again from its guides, since routing beside the kept wires crashed
+the router in OpenROAD 26Q2 with over a million markers on untouched nets.
+The stage stops without a database if a routing violation remains or any
+corner's negative slack is worse than before. A full reroute takes about
+50 minutes and 25 GB on 8 threads, so the stage needs the machine to
+itself. ``make final FINISH_START=build/flow/route/eco.odb`` takes its
+result to the GDS. The fakeram inputs need
 about 50 ps of hold at every corner, and the repair adds buffers at the
 channel mouths for them. The ASAP7 technology LEF has no antenna rules and
 the kit no diode, so ``check_antennas`` is run and finds nothing to repair.

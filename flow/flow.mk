@@ -177,7 +177,10 @@ clock_tree_inputs   = $(CTS_START) $(ROUTE_SDC)
 cts_repair_inputs   = $(CTS_DIR)/clock_tree.odb $(ROUTE_SDC)
 global_route_inputs = $(ROUTE_DIR)/cts_repair.odb $(ROUTE_SDC)
 detail_route_inputs = $(ROUTE_DIR)/global_route.odb $(ROUTE_SDC)
-finish_inputs       = $(ROUTE_DIR)/detail_route.odb $(ROUTE_SDC) $(ROUTE_SCRIPTS)/stream_gds.py
+# The finish takes the routed database, or the ECO's with
+# FINISH_START=$(ROUTE_DIR)/eco.odb.
+FINISH_START ?= $(ROUTE_DIR)/detail_route.odb
+finish_inputs       = $(FINISH_START) $(ROUTE_SDC) $(ROUTE_SCRIPTS)/stream_gds.py
 
 clock_tree_output   = $(CTS_DIR)/clock_tree.odb
 cts_repair_output   = $(ROUTE_DIR)/cts_repair.odb
@@ -192,7 +195,7 @@ detail_route_threads = 8
 finish_threads       = 4
 
 ROUTE_RUN = cd $(SYNTH_ROOT) && PLACE_DIR=$(PLACE_DIR) CTS_DIR=$(CTS_DIR) ROUTE_DIR=$(ROUTE_DIR) \
-            FINAL_DIR=$(FINAL_DIR) CTS_START_DB=$(CTS_START) PYTHON_EXE=$(PYTHON_EXE) \
+            FINAL_DIR=$(FINAL_DIR) CTS_START_DB=$(CTS_START) FINISH_START_DB=$(FINISH_START) PYTHON_EXE=$(PYTHON_EXE) \
             QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash
 
 .PHONY: cts cts-repair global-route detail-route finish final route-image power-sources route-inputs
@@ -216,6 +219,8 @@ $($(1)_output): $(dir $($(1)_output))$(1).sha256
 	$(ROUTE_RUN) -threads $($(1)_threads) -exit -log $(dir $($(1)_output))$(1).log $(ROUTE_SCRIPTS)/$(1).tcl
 endef
 $(foreach stage,clock_tree cts_repair global_route detail_route finish,$(eval $(call route_stage,$(stage))))
+
+include $(SYNTH_ROOT)/flow/eco.mk
 
 route-image: $(finish_output)
 	$(ROUTE_RUN) -threads 4 -gui $(ROUTE_SCRIPTS)/route_image.tcl

@@ -35,43 +35,25 @@ proc report_eco_timing {label} {
 set before [report_eco_timing before]
 report_corner_timing eco_before
 
-# NETLIST BEFORE REPAIR
-# Each net's pins, with their cells' masters and places. A net whose list
-# changes is routed again.
-proc net_signature {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-      {*}[$inst getLocation] [$inst getOrient]]
-  }
-  return [lsort $pins]
-}
+# CELLS BEFORE REPAIR
 set masters_before {}
 foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
-set nets_before {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND}} {
-    dict set nets_before [$net getName] [net_signature $net]
-  }
-}
 
 # REPAIR ON EXTRACTED PARASITICS
-# Nets that the repair creates or changes are estimated from incremental
-# global routes, which are shorter than the detailed routes will be. The
-# margins cover that difference.
+# The repair times new and changed nets on incremental global routes, and
+# every net is detail-routed again below. Setup therefore keeps a margin of
+# its own, and hold the flow's.
 set eco_setup_margin 3.0   ;# ps
-set eco_hold_margin 4.0    ;# ps, over the SDC's 8 ps of uncertainty
 set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer $layer_adjustment
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes $setup_passes
-repair_timing -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin -max_buffer_percent 20
+repair_timing -hold -setup_margin $eco_setup_margin -hold_margin $hold_margin -max_buffer_percent 20
 
 # LEGALIZATION
 # Cells that the repair left alone are locked, so only new and resized
-# cells move and the routes around them stand.
+# cells move.
 set eco_displacement {20 5}   ;# um
 set locked {}
 set resized 0
@@ -91,22 +73,19 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# TOUCHED NETS
-# Their old wires no longer reach the pins. They are removed here, so the
-# incremental global route gives each a fresh guide.
-set touched 0
+global_route -end_incremental -congestion_report_file $route_dir/eco_congestion.rpt
+
+# WIRES
+# Routing beside the old wires failed on this block in OpenROAD 26Q2: over a
+# million markers on nets that the repair never touched, then a crash. Every
+# wire is removed instead, and the whole block is routed again from its
+# guides, of which only the changed nets' are new.
 foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set name [$net getName]
-  if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq [net_signature $net]} continue
-  incr touched
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
+  if {![$net isSpecial] && $wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: $touched nets to route again"
-global_route -end_incremental -congestion_report_file $route_dir/eco_congestion.rpt
 
 # DETAILED ROUTE
 set_thread_count $route_threads

@@ -1,6 +1,8 @@
 source flow/scripts/route_settings.tcl
 
-read_db $route_dir/detail_route.odb
+# The routed database, or the ECO's where FINISH_START_DB names it
+set start_db [expr {[info exists ::env(FINISH_START_DB)] ? $::env(FINISH_START_DB) : "$route_dir/detail_route.odb"}]
+read_db $start_db
 read_corner_libraries
 read_tree_constraints
 set block [ord::get_db_block]
