@@ -152,3 +152,13 @@ means the step was not reached or not measured.
      - 0 router violations, 0 sign-off DRC
      - 47,740 synthesized, 53,688 placed cells; insertion 346.3 ps, skew 101.9 ps
      - sign-off from a clean checkout
+   * - ``eco-2``
+     - 0b941ce ECO on signoff-2's routed database
+     - ECO, finish, sign-off slack, electrical and clocks only
+     - sign-off setup +10.7
+     - 0
+     - sign-off +5.6 (every mode and corner)
+     - not run
+     - 0 router violations; sign-off DRC not run
+     - 215 cells added
+     - sign-off from a clean checkout

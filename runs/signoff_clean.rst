@@ -187,3 +187,40 @@ What stayed open:
   register the skew would be 85.4 ps, so the word gate's tree needs one
   stage less. Sign-off's own figure for the skew on extracted wires is
   87.3 ps.
+
+ECO on signoff-2 (eco-2)
+------------------------
+
+The ECO stage (``eco.tcl``, 0b941ce) was then run by hand on a copy of
+signoff-2's routed database, and its result taken through the finish stage
+(``FINISH_START``) and sign-off's slack, electrical and clocks checks, with
+signoff-2's synthesized netlist. The stage's own extraction matched
+sign-off's figures before the repair to 0.1 ps::
+
+    eco before: fast hold worst -3.3 ps, total -8.1 ps
+    eco: 0 routing violations
+    eco after: slow setup worst 10.7 ps, total 0.0 ps
+    eco after: fast hold worst 5.6 ps, total 0.0 ps
+    eco: 215 cells added, 0 resized
+
+.. list-table:: Sign-off on the ECO result, worst over SS, TT and FF
+   :header-rows: 1
+
+   * - check
+     - signoff-2
+     - eco-2
+   * - setup, func and shift
+     - +12.1 ps
+     - +10.7 ps
+   * - hold, func and shift
+     - -3.3 ps (6 endpoints)
+     - +5.6 ps
+   * - electrical, clocks
+     - pass
+     - pass
+
+The reroute took 33.5 minutes of the stage's 40, with a peak of 24.1 GB on
+eight threads. Sign-off's only failure on the ECO result was the slack row
+of the pending list, which no longer had a miss under it. The other checks
+(DRC, LVS, rtl, IR and the rest) were not run on it, so the ECO is not yet
+part of ``make signoff`` and the row stays until a clean run includes it.
