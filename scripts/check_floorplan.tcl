@@ -33,15 +33,20 @@ proc um {value} {
 }
 
 set core [$block getCoreArea]
-set core_width [um [$core dx]]
-set core_height [um [$core dy]]
+set core_width_um [um [$core dx]]
+set core_height_um [um [$core dy]]
 
 # OUTLINE
-set ratio [expr {$core_height / $core_width}]
-result outline [expr {abs($ratio - $aspect_ratio) < 0.01}] \
-  [format "core %.3f x %.3f um, height/width %.3f against %.2f" $core_width $core_height $ratio $aspect_ratio]
-
+# The outline is frozen, so core and die must be exactly the settings' sizes.
 set die [$block getDieArea]
+set die_width_um [um [$die dx]]
+set die_height_um [um [$die dy]]
+result outline [expr {abs($core_width_um - $core_width) < 0.001 && abs($core_height_um - $core_height) < 0.001}] \
+  [format "core %.3f x %.3f um against %.3f x %.3f" $core_width_um $core_height_um $core_width $core_height]
+result die [expr {abs($die_width_um - $die_width) < 0.001 && abs($die_height_um - $die_height) < 0.001}] \
+  [format "die %.3f x %.3f um (%.1f um2) against %.3f x %.3f" $die_width_um $die_height_um \
+    [expr {$die_width_um * $die_height_um}] $die_width $die_height]
+
 set margins [list [expr {[$core xMin] - [$die xMin]}] [expr {[$core yMin] - [$die yMin]}] \
   [expr {[$die xMax] - [$core xMax]}] [expr {[$die yMax] - [$core yMax]}]]
 set margin_ok 1
@@ -50,8 +55,7 @@ foreach margin $margins {
     set margin_ok 0
   }
 }
-result die $margin_ok [format "die %.3f x %.3f um, margins %s um" [um [$die dx]] [um [$die dy]] \
-  [lmap margin $margins {um $margin}]]
+result margins $margin_ok "core margins [lmap margin $margins {um $margin}] um"
 
 # UTILIZATION
 # Cells, taps, end caps and macros over the core, as the design is placed.
@@ -72,10 +76,10 @@ foreach inst [$block getInsts] {
   }
 }
 result placed [expr {$unplaced == 0}] "$unplaced of [llength [$block getInsts]] instances unplaced"
-set utilization_pct [expr {100.0 * $used / ($core_width * $core_height)}]
+set utilization_pct [expr {100.0 * $used / ($core_width_um * $core_height_um)}]
 result utilization [expr {abs($utilization_pct - 100.0 * $utilization) <= 1.5}] \
   [format "%.2f%% (%.0f um2 of %.0f um2), target %.0f%% +-1.5" $utilization_pct $used \
-    [expr {$core_width * $core_height}] [expr {100.0 * $utilization}]]
+    [expr {$core_width_um * $core_height_um}] [expr {100.0 * $utilization}]]
 
 # MACRO ROLES AND ORIENTATION
 set band {}

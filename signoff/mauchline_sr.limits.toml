@@ -72,3 +72,9 @@ macro_mw.fakeram_256x128 = 4.0
 [[goal]]
 figure = "bench_frame_cycles"
 max = 9300000
+
+# Outline frozen with the RTL: die 201.906 x 281.88 um, 1.4:1, 53% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 56900
+max = 56914

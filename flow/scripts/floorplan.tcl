@@ -11,47 +11,12 @@ link_design $design
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# CELL AREA ESTIMATE
-set macro_area 0.0
-set cell_area 0.0
-set scan_allowance 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-    continue
-  }
-  set cell_area [expr {$cell_area + $area}]
-  if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
-    set twin [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$vt]
-    set scan_allowance [expr {$scan_allowance + ([$twin getWidth] - [$master getWidth]) * [$master getHeight] / double($dbu * $dbu)}]
-  }
-}
-puts [format "netlist: cells %.0f um2, scan allowance %.0f um2, macros %.0f um2" $cell_area $scan_allowance $macro_area]
-
-# Taps are counted on a first guess of the outline, with two end caps on
-# every row and a tap every 25 um.
-set first_width [expr {sqrt(($cell_area + $scan_allowance + $macro_area) / $utilization / $aspect_ratio)}]
-set rows [expr {$aspect_ratio * $first_width / $row_height}]
-set tap_area [expr {$rows * (2 + $first_width / 25.0) * 0.108 * $row_height}]
-set estimate [expr {$cell_area + $scan_allowance + $tap_area}]
-puts [format "estimate: placed cells %.0f um2 (taps %.0f um2)" $estimate $tap_area]
-
-if {$cell_area_um2 eq ""} {
-  set cell_area_um2 $estimate
-} else {
-  puts [format "using placed cell area %.0f um2" $cell_area_um2]
-}
-
 # OUTLINE
-set core_area [expr {($cell_area_um2 + $macro_area) / $utilization}]
-set core_width [expr {round(sqrt($core_area / $aspect_ratio) / $site_width) * $site_width}]
-set core_height [expr {round($aspect_ratio * $core_width / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "core %.3f x %.3f um (%.0f um2), die %.3f x %.3f um" \
-  $core_width $core_height [expr {$core_width * $core_height}] $die_width $die_height]
+if {abs($core_width + 2 * $core_margin - $die_width) > 0.001 || abs($core_height + 2 * $core_margin - $die_height) > 0.001} {
+  utl::error FLW 100 "core $core_width x $core_height um and margin $core_margin um do not give the die $die_width x $die_height um"
+}
+puts [format "core %.3f x %.3f um (%.0f um2), die %.3f x %.3f um (%.0f um2)" \
+  $core_width $core_height [expr {$core_width * $core_height}] $die_width $die_height [expr {$die_width * $die_height}]]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \

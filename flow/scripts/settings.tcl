@@ -58,10 +58,12 @@ set macro_halo 2.0                   ;# rows kept clear around each macro
 set channel_width {8.0 8.0 8.0 16.0} ;# pin channel of each pair, west to east
 set min_pair_gap 1.0
 
-# Placed cell area, with scan flops and taps, before timing repair, as the
-# placement of the 13-tap netlist measured it (29,611 um2 with the macros).
-# Empty estimates it from the netlist instead.
-set cell_area_um2 6480
+# The outline is frozen with the RTL, so no later netlist moves it. It was
+# sized for 53% utilization of the 13-tap netlist's placed cells and macros.
+set core_width 199.746
+set core_height 279.72
+set die_width 201.906
+set die_height 281.88
 
 # Macro roles, west to east. Instances are matched by master and path.
 set macro_roles {

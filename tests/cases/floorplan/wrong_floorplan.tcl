@@ -21,3 +21,6 @@ set layer [$pin_box getTechLayer]
 odb::dbBox_destroy $pin_box
 set die [$block getDieArea]
 odb::dbBox_create $pin $layer [expr {[$die xMin] + 100000}] [expr {[$die yMax] - 100}] [expr {[$die xMin] + 100024}] [$die yMax]
+
+# Die grown by one micron to the east
+$block setDieArea [odb::Rect x [$die xMin] [$die yMin] [expr {[$die xMax] + 1000}] [$die yMax]]
