@@ -175,7 +175,8 @@ CTS_START ?= $(PLACE_DIR)/scan_stitch.odb
 
 clock_tree_inputs   = $(CTS_START) $(ROUTE_SDC)
 cts_repair_inputs   = $(CTS_DIR)/clock_tree.odb $(ROUTE_SDC)
-global_route_inputs = $(ROUTE_DIR)/cts_repair.odb $(ROUTE_SDC)
+route_clock_inputs  = $(ROUTE_DIR)/cts_repair.odb $(ROUTE_SDC)
+global_route_inputs = $(ROUTE_DIR)/route_clock.odb $(ROUTE_SDC)
 detail_route_inputs = $(ROUTE_DIR)/global_route.odb $(ROUTE_SDC)
 # The finish takes the routed database, or the ECO's with
 # FINISH_START=$(ROUTE_DIR)/eco.odb.
@@ -184,12 +185,14 @@ finish_inputs       = $(FINISH_START) $(ROUTE_SDC) $(ROUTE_SCRIPTS)/stream_gds.p
 
 clock_tree_output   = $(CTS_DIR)/clock_tree.odb
 cts_repair_output   = $(ROUTE_DIR)/cts_repair.odb
+route_clock_output  = $(ROUTE_DIR)/route_clock.odb
 global_route_output = $(ROUTE_DIR)/global_route.odb
 detail_route_output = $(ROUTE_DIR)/detail_route.odb
 finish_output       = $(FINAL_DIR)/final.odb
 
 clock_tree_threads   = 4
 cts_repair_threads   = 4
+route_clock_threads  = 4
 global_route_threads = 4
 detail_route_threads = 8
 finish_threads       = 4
@@ -198,10 +201,11 @@ ROUTE_RUN = cd $(SYNTH_ROOT) && PLACE_DIR=$(PLACE_DIR) CTS_DIR=$(CTS_DIR) ROUTE_
             FINAL_DIR=$(FINAL_DIR) CTS_START_DB=$(CTS_START) FINISH_START_DB=$(FINISH_START) PYTHON_EXE=$(PYTHON_EXE) \
             QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash
 
-.PHONY: cts cts-repair global-route detail-route finish final route-image power-sources route-inputs
+.PHONY: cts cts-repair route-clock global-route detail-route finish final route-image power-sources route-inputs
 
 cts: $(clock_tree_output)
 cts-repair: $(cts_repair_output)
+route-clock: $(route_clock_output)
 global-route: $(global_route_output)
 detail-route: $(detail_route_output)
 finish: $(finish_output)
@@ -211,14 +215,14 @@ finish: $(finish_output)
 define route_stage
 $(dir $($(1)_output))$(1).sha256: route-inputs $$($(1)_inputs)
 	@mkdir -p $(dir $($(1)_output))
-	@sha256sum $$($(1)_inputs) $(ROUTE_SCRIPTS)/settings.tcl $(ROUTE_SCRIPTS)/route_settings.tcl \
+	@sha256sum $$($(1)_inputs) $(ROUTE_SCRIPTS)/settings.tcl $(ROUTE_SCRIPTS)/route_settings.tcl $(ROUTE_SCRIPTS)/clock_balance.tcl \
 	  $(ROUTE_SCRIPTS)/$(1).tcl > $$@.new
 	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
 
 $($(1)_output): $(dir $($(1)_output))$(1).sha256
 	$(ROUTE_RUN) -threads $($(1)_threads) -exit -log $(dir $($(1)_output))$(1).log $(ROUTE_SCRIPTS)/$(1).tcl
 endef
-$(foreach stage,clock_tree cts_repair global_route detail_route finish,$(eval $(call route_stage,$(stage))))
+$(foreach stage,clock_tree cts_repair route_clock global_route detail_route finish,$(eval $(call route_stage,$(stage))))
 
 include $(SYNTH_ROOT)/flow/eco.mk
 

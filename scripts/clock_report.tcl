@@ -49,7 +49,21 @@ read_db $database
 read_timing_libraries
 set ::clock_tree_built 1
 read_constraints
-estimate_parasitics -placement
+
+# PARASITICS
+# The routed database is timed on its extracted wires, a placed one on
+# estimates.
+if {[info exists ::env(CLOCK_SPEF)]} {
+  if {![file exists $::env(CLOCK_SPEF)]} {
+    fail parasitics "$::env(CLOCK_SPEF) not found"
+    finish
+  }
+  read_spef $::env(CLOCK_SPEF)
+  puts "CLOCK parasitics extracted, $::env(CLOCK_SPEF)"
+} else {
+  estimate_parasitics -placement
+  puts "CLOCK parasitics estimated from placement"
+}
 set block [ord::get_db_block]
 
 # TREE PRESENCE

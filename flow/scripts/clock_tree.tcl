@@ -1,4 +1,5 @@
 source flow/scripts/route_settings.tcl
+source flow/scripts/clock_balance.tcl
 
 set start_db [expr {[info exists ::env(CTS_START_DB)] ? $::env(CTS_START_DB) : "$place_dir/place_repair.odb"}]
 puts "clock tree from $start_db"
@@ -45,99 +46,6 @@ foreach iterm [$pix_net getITerms] {
 puts "channel registers moved to the mouths: $moved"
 detailed_placement
 check_placement -verbose
-
-# TREE WALK
-# Nets and sinks below a clock net, through the buffers and inverters of the
-# tree. Clock gates and macros count as sinks.
-proc walk_tree {net} {
-  set nets [list $net]
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set master [[$iterm getInst] getMaster]
-    set output [[$iterm getInst] findITerm Y]
-    if {![$master isBlock] && [regexp {^(BUF|INV|CKINV)} [$master getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
-      lassign [walk_tree [$output getNet]] below_nets below_sinks
-      lappend nets {*}$below_nets
-      lappend sinks {*}$below_sinks
-    } else {
-      lappend sinks $iterm
-    }
-  }
-  return [list $nets $sinks]
-}
-
-proc arrival {iterm} {
-  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-  return [get_property $pin arrival_max_rise]
-}
-
-proc mean {values} {
-  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
-
-# PLACED GROUPS
-# Pins are merged into groups, nearest first, while a group stays within
-# span_um (half perimeter) and size pins.
-proc group_by_place {iterms span_um size} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set groups {}
-  foreach iterm $iterms {
-    lassign [$iterm getAvgXY] found x y
-    lappend groups [list [list $iterm] $x $y $x $y]
-  }
-  while {1} {
-    set best_span 1e18
-    set best_pair {}
-    for {set i 0} {$i < [llength $groups]} {incr i} {
-      lassign [lindex $groups $i] members_i xmin_i ymin_i xmax_i ymax_i
-      for {set j [expr {$i + 1}]} {$j < [llength $groups]} {incr j} {
-        lassign [lindex $groups $j] members_j xmin_j ymin_j xmax_j ymax_j
-        if {[llength $members_i] + [llength $members_j] > $size} continue
-        set span [expr {(max($xmax_i, $xmax_j) - min($xmin_i, $xmin_j) \
-          + max($ymax_i, $ymax_j) - min($ymin_i, $ymin_j)) / double($dbu)}]
-        if {$span <= $span_um && $span < $best_span} {
-          set best_span $span
-          set best_pair [list $i $j]
-        }
-      }
-    }
-    if {![llength $best_pair]} break
-    lassign $best_pair i j
-    lassign [lindex $groups $i] members_i xmin_i ymin_i xmax_i ymax_i
-    lassign [lindex $groups $j] members_j xmin_j ymin_j xmax_j ymax_j
-    set merged [list [concat $members_i $members_j] [expr {min($xmin_i, $xmin_j)}] [expr {min($ymin_i, $ymin_j)}] \
-      [expr {max($xmax_i, $xmax_j)}] [expr {max($ymax_i, $ymax_j)}]]
-    set groups [lreplace [lreplace $groups $j $j] $i $i $merged]
-  }
-  set result {}
-  foreach group $groups {
-    lappend result [lindex $group 0]
-  }
-  return $result
-}
-
-# A buffer at the centre of its loads, which it drives on a net of its own.
-# Returns the buffer's input.
-proc add_buffer {master_name name loads} {
-  set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] clkbuf_$name]
-  set net [odb::dbNet_create $block clknet_$name]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach iterm $loads {
-    lassign [$iterm getAvgXY] found x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-    $iterm disconnect
-    $iterm connect $net
-  }
-  $buffer setLocation [expr {round($sum_x / [llength $loads])}] [expr {round($sum_y / [llength $loads])}]
-  $buffer setPlacementStatus PLACED
-  return [$buffer findITerm A]
-}
 
 # MACRO CLOCK PINS
 # The tree builder would put the macros on a macro tree of their own, clocked
@@ -217,55 +125,74 @@ foreach iterm $gate_pins {
   $iterm disconnect
 }
 
-# SCATTERED GATES
-# A gate whose registers spread over more than scatter_um is kept from the
-# tree builder, whose H-tree for the line-grid word registers was four levels
-# deep with leaves up to 160 um across. The gate moves to the centre of its
-# registers, as the builder moves the others, and drives a root buffer beside
-# it, region buffers halfway out to their leaves, and leaf buffers.
-set scatter_um 150.0
-set built_gate_nets {}
-set index 0
-foreach net $gate_nets {
+# LARGE AND SCATTERED GATES
+# A gate with more than region_size registers, or with registers spread over
+# more than region_um, is copied, one copy for each region of its registers,
+# with the same clock, enable and test enable. Below one gate the builder's
+# tree for 120 to 140 registers was 80 ps deep, against 45 to 60 ps for 40,
+# and the line-grid word registers lie along the whole macro band. A region of
+# fewer than region_least registers joins the nearest other region, since a
+# copy that clocks one or two registers is timed well off its neighbours.
+set region_um 80.0
+set region_size 40
+set region_least 16
+set gate_nets {}
+foreach iterm $gate_pins {
+  set gate [$iterm getInst]
+  set net [[$gate findITerm GCLK] getNet]
   set sinks {}
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    lassign [$iterm getAvgXY] found x y
-    lappend sinks $iterm
-    lappend xs $x
-    lappend ys $y
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal]} {
+      lappend sinks $load
+    }
   }
-  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
-    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
-  if {$span <= $scatter_um} {
-    lappend built_gate_nets $net
-    continue
+  lappend gate_nets $net
+  set regions [group_by_place $sinks $region_um $region_size]
+  while {[llength $regions] > 1} {
+    set regions [lsort -command {apply {{a b} {expr {[llength $a] - [llength $b]}}}} $regions]
+    set small [lindex $regions 0]
+    if {[llength $small] >= $region_least} break
+    lassign [centre $small] x y
+    set best 1
+    set best_distance 1e18
+    for {set index 1} {$index < [llength $regions]} {incr index} {
+      lassign [centre [lindex $regions $index]] other_x other_y
+      set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+      if {$distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+    }
+    set regions [lreplace $regions $best $best [concat [lindex $regions $best] $small]]
+    set regions [lrange $regions 1 end]
   }
-  set gate [[$net getFirstOutput] getInst]
-  set gate_x [expr {round(([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2)}]
-  set gate_y [expr {round(([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2)}]
-  $gate setLocation $gate_x $gate_y
-  set leaf_inputs {}
-  foreach group [group_by_place $sinks 30.0 16] {
-    lappend leaf_inputs [add_buffer $trunk_buffer pix_scatter_$index $group]
+  if {[llength $regions] == 1} continue
+  set index 0
+  foreach region $regions {
+    if {$index == 0} {
+      set copy $gate
+    } else {
+      set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_$index]
+      foreach pin {ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set copy_net [odb::dbNet_create $block [$net getName]_$index]
+      $copy_net setSigType CLOCK
+      [$copy findITerm GCLK] connect $copy_net
+      foreach load $region {
+        $load disconnect
+        $load connect $copy_net
+      }
+      lappend gate_pins [$copy findITerm CLK]
+      lappend gate_nets $copy_net
+    }
+    lassign [centre $region] x y
+    $copy setLocation [expr {round($x)}] [expr {round($y)}]
+    $copy setPlacementStatus PLACED
     incr index
   }
-  set region_inputs {}
-  foreach group [group_by_place $leaf_inputs 150.0 8] {
-    set input [add_buffer $trunk_buffer pix_scatter_$index $group]
-    lassign [[$input getInst] getLocation] x y
-    [$input getInst] setLocation [expr {($x + $gate_x) / 2}] [expr {($y + $gate_y) / 2}]
-    lappend region_inputs $input
-    incr index
-  }
-  set root_input [add_buffer $trunk_buffer pix_scatter_$index $region_inputs]
-  incr index
-  [$root_input getInst] setLocation [expr {$gate_x + [[$gate getMaster] getWidth]}] $gate_y
-  $root_input connect $net
-  puts [format "%s: registers over %.0f um, %d leaves, %d regions" [$net getName] $span \
-    [llength $leaf_inputs] [llength $region_inputs]]
+  puts [format "%s: %d registers in %d regions, [join [lmap region $regions {llength $region}] {, }]" \
+    [$gate getName] [llength $sinks] [llength $regions]]
 }
 
 # TREES
@@ -273,7 +200,7 @@ foreach net $gate_nets {
 # tree. Dummy loads are left out, since the balancing is done below.
 set cts_started [clock seconds]
 set roots [list [$tap_net getName] clk_cfg]
-foreach net $built_gate_nets {
+foreach net $gate_nets {
   lappend roots [$net getName]
 }
 clock_tree_synthesis -clk_nets $roots \
@@ -282,81 +209,7 @@ clock_tree_synthesis -clk_nets $roots \
 puts "clock_tree_synthesis: [expr {[clock seconds] - $cts_started}] s"
 
 # LEAF REACH
-# Where a gate's registers are scattered over the core, the builder can hang
-# some on a leaf buffer far away, and the long wire then gives a slow clock
-# edge at the register. A register more than reach_um from its leaf buffer is
-# moved to the nearest leaf buffer of the same tree within that reach. The
-# rest are grouped under new buffers, each fed from the net of the same tree
-# with a pin nearest to it.
-set reach_um 30.0
-set reach_size 16
-set moved 0
-set stranded 0
-set added 0
-foreach root [concat [list $tap_net] $built_gate_nets] {
-  lassign [walk_tree $root] nets sinks
-  set leaves {}
-  set branch_pins {}
-  foreach net $nets {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} continue
-    set leaf 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      if {[lsearch -exact $sinks $iterm] >= 0} {
-        set leaf 1
-      } else {
-        lappend branch_pins $net $iterm
-      }
-    }
-    if {$leaf} {
-      lassign [$driver getAvgXY] found x y
-      lappend leaves $net $x $y
-    }
-  }
-  set far {}
-  foreach iterm $sinks {
-    set driver [[$iterm getNet] getFirstOutput]
-    if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} continue
-    lassign [$iterm getAvgXY] found x y
-    lassign [$driver getAvgXY] found driver_x driver_y
-    if {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu) <= $reach_um} continue
-    set best ""
-    set best_distance $reach_um
-    foreach {net leaf_x leaf_y} $leaves {
-      set distance [expr {(abs($x - $leaf_x) + abs($y - $leaf_y)) / double($dbu)}]
-      if {$distance <= $best_distance} {
-        set best $net
-        set best_distance $distance
-      }
-    }
-    if {$best ne ""} {
-      $iterm disconnect
-      $iterm connect $best
-      incr moved
-    } else {
-      lappend far $iterm
-    }
-  }
-  foreach group [group_by_place $far $reach_um $reach_size] {
-    set input [add_buffer $trunk_buffer pix_reach_$added $group]
-    lassign [$input getAvgXY] found x y
-    set best ""
-    set best_distance 1e18
-    foreach {net pin} $branch_pins {
-      lassign [$pin getAvgXY] found pin_x pin_y
-      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$distance < $best_distance} {
-        set best $net
-        set best_distance $distance
-      }
-    }
-    $input connect $best
-    incr added
-    incr stranded [llength $group]
-  }
-}
-puts "registers beyond $reach_um um of their leaf buffer: $moved moved, $stranded on $added new buffers"
+reach_leaves [concat [list $tap_net] $gate_nets] 30.0 16 pix_reach
 
 # GATE FEED
 # A gated register sits two stages lower than a plain one, behind its gate and
@@ -431,127 +284,15 @@ foreach iterm $macro_feeds {
 detailed_placement
 set_propagated_clock [all_clocks]
 
-# PLAIN REGISTER MEAN
-proc plain_mean {tap_net} {
-  estimate_parasitics -placement
-  lassign [walk_tree $tap_net] nets sinks
-  set plain {}
-  foreach iterm $sinks {
-    set master [[$iterm getInst] getMaster]
-    if {![$master isBlock] && ![string match ICG* [$master getName]]} {
-      lappend plain [arrival $iterm]
-    }
-  }
-  puts [format "plain registers: %d, %.1f to %.1f ps, mean %.1f ps" [llength $plain] \
-    [tcl::mathfunc::min {*}$plain] [tcl::mathfunc::max {*}$plain] [mean $plain]]
-  return [mean $plain]
-}
-
-# MACRO ATTACHMENT
-# Each macro buffer is moved to the register tree net whose arrival, with the
-# buffer's own delay and about 0.1 ps a micron of new wire from the nearest
-# pin, comes closest to the plain registers' mean. Only nets with a pin within
-# 40 um are candidates, so no branch hangs on a long wire. A second pass moves
-# again the buffers that the first left more than 15 ps off.
-proc attach_macros {tap_net feeds tolerance} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set reach_um 40.0
-  set wire_ps_per_um 0.1
-  set target [plain_mean $tap_net]
-
-  set candidates {}
-  foreach net [lindex [walk_tree $tap_net] 0] {
-    set points {}
-    foreach iterm [$net getITerms] {
-      if {[lsearch -exact $feeds $iterm] >= 0 || [[[$iterm getInst] getMaster] isBlock]} continue
-      lassign [$iterm getAvgXY] found x y
-      lappend points $x $y [arrival $iterm]
-    }
-    if {[llength $points]} {
-      lappend candidates $net $points
-    }
-  }
-
-  foreach iterm $feeds {
-    set macro_pin [lindex [walk_tree [[[$iterm getInst] findITerm Y] getNet]] 1 0]
-    set depth [expr {[arrival $macro_pin] - [arrival $iterm]}]
-    if {abs([arrival $macro_pin] - $target) <= $tolerance} continue
-    set want [expr {$target - $depth}]
-    lassign [$iterm getAvgXY] found x y
-    set best [$iterm getNet]
-    set best_error 1e18
-    foreach {net points} $candidates {
-      set distance 1e18
-      set time 0.0
-      foreach {point_x point_y point_time} $points {
-        set point_distance [expr {(abs($point_x - $x) + abs($point_y - $y)) / double($dbu)}]
-        if {$point_distance < $distance} {
-          set distance $point_distance
-          set time $point_time
-        }
-      }
-      if {$distance > $reach_um && $net ne [$iterm getNet]} continue
-      set error [expr {abs($time + $wire_ps_per_um * $distance - $want)}]
-      if {$error < $best_error} {
-        set best_error $error
-        set best $net
-      }
-    }
-    $iterm disconnect
-    $iterm connect $best
-    puts [format "%s: depth %.1f ps, wants %.1f ps, on %s" [[$iterm getInst] getName] $depth $want [$best getName]]
-  }
-}
-
 attach_macros $tap_net $macro_feeds 0.0
 attach_macros $tap_net $macro_feeds 15.0
 
 # GATE BALANCE
-# A gate whose registers arrive more than 15 ps after the plain registers'
-# mean is lifted from its group buffer to its region buffer. The trunk takes
-# no gate, since a gate's pin and wire there would delay every register below
-# it. A gate whose registers arrive more than 30 ps early gets a buffer of its
-# own in front, which adds about 25 ps.
-set target [plain_mean $tap_net]
-set index 0
-foreach iterm $gate_pins {
-  lassign [walk_tree [[[$iterm getInst] findITerm GCLK] getNet]] nets sinks
-  set times {}
-  foreach sink $sinks {
-    lappend times [arrival $sink]
-  }
-  set late [expr {[mean $times] - $target}]
-  set name [[$iterm getInst] getName]
-  set net [$iterm getNet]
-  if {$late > 15.0} {
-    set up [[[$net getFirstOutput] getInst] findITerm A]
-    if {$up eq "NULL" || [lsearch -exact $feed_nets [$up getNet]] < 0} continue
-    $iterm disconnect
-    $iterm connect [$up getNet]
-    puts [format "%s: %.1f ps late, lifted to %s" $name $late [[$up getNet] getName]]
-  } elseif {$late < -30.0} {
-    [add_buffer $trunk_buffer pix_gate_delay_$index [list $iterm]] connect $net
-    incr index
-    puts [format "%s: %.1f ps early, one buffer added" $name [expr {-$late}]]
-  }
-}
-
-# EMPTY BUFFERS
-# Buffers that the moves above left without loads are removed.
-set removed 1
-while {$removed} {
-  set removed 0
-  foreach inst [$block getInsts] {
-    if {![string match clkbuf_* [$inst getName]]} continue
-    set net [[$inst findITerm Y] getNet]
-    if {$net eq "NULL" || [llength [$net getITerms]] == 1} {
-      if {$net ne "NULL"} {
-        odb::dbNet_destroy $net
-      }
-      odb::dbInst_destroy $inst
-      set removed 1
-    }
-  }
+set lift_net [lindex $trunk_nets end-1]
+remove_empty_buffers
+for {set round 0} {$round < 3} {incr round} {
+  if {![balance_gates $tap_net [lmap iterm $gate_pins {$iterm getInst}] $lift_net 12.5 tree$round]} break
+  remove_empty_buffers
 }
 
 # LEGALIZATION

@@ -40,6 +40,13 @@ exec $::env(PYTHON_EXE) flow/scripts/stream_gds.py \
   >@ stdout 2>@ stderr
 puts "saved $final_dir/final.gds"
 
+# PARASITICS
+# The kit has one set of extraction rules, so one SPEF serves every corner.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $final_dir/final.spef
+puts "saved $final_dir/final.spef"
+
 # ANTENNAS
 # The ASAP7 technology LEF has no antenna rules and the kit no diode cell,
 # so the check is run and its count reported, and nothing is repaired. On

@@ -1,6 +1,6 @@
 source flow/scripts/route_settings.tcl
 
-read_db $route_dir/cts_repair.odb
+read_db $route_dir/route_clock.odb
 read_corner_libraries
 read_tree_constraints
 
