@@ -19,3 +19,9 @@ set_input_delay {*}$pix -max 0 $pix_scan_in
 set_input_delay {*}$pix -min 0 $pix_scan_in
 set_input_delay {*}$cfg -max 0 [get_ports {scan_in[7]}]
 set_input_delay {*}$cfg -min 0 [get_ports {scan_in[7]}]
+
+# MACRO HOLD
+# Hold at the SRAM pins is repaired against 15 ps more uncertainty than at
+# the registers. On estimated wires the repair left the kernel bank's write
+# data 13 ps short of its extracted hold at FF.
+set_clock_uncertainty -hold 23 [get_pins *u_macro/clk]
