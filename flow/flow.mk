@@ -178,9 +178,9 @@ cts_repair_inputs   = $(CTS_DIR)/clock_tree.odb $(ROUTE_SDC)
 route_clock_inputs  = $(ROUTE_DIR)/cts_repair.odb $(ROUTE_SDC)
 global_route_inputs = $(ROUTE_DIR)/route_clock.odb $(ROUTE_SDC)
 detail_route_inputs = $(ROUTE_DIR)/global_route.odb $(ROUTE_SDC)
-# The finish takes the routed database, or the ECO's with
-# FINISH_START=$(ROUTE_DIR)/eco.odb.
-FINISH_START ?= $(ROUTE_DIR)/detail_route.odb
+# The finish takes the ECO stage's database, or the routed one with
+# FINISH_START=$(ROUTE_DIR)/detail_route.odb.
+FINISH_START ?= $(ROUTE_DIR)/eco.odb
 finish_inputs       = $(FINISH_START) $(ROUTE_SDC) $(ROUTE_SCRIPTS)/stream_gds.py
 
 clock_tree_output   = $(CTS_DIR)/clock_tree.odb
