@@ -225,6 +225,7 @@ endef
 $(foreach stage,clock_tree cts_repair route_clock global_route detail_route finish,$(eval $(call route_stage,$(stage))))
 
 include $(SYNTH_ROOT)/flow/eco.mk
+include $(SYNTH_ROOT)/flow/views.mk
 
 route-image: $(finish_output)
 	$(ROUTE_RUN) -threads 4 -gui $(ROUTE_SCRIPTS)/route_image.tcl

@@ -13,6 +13,7 @@ SIGNOFF_PENDING ?= signoff/pending
 # Part, then the line that carries its verdict and figure.
 SIGNOFF_PARTS := \
   final            'done' \
+  views            'done' \
   signoff-full     '^SIGNOFF [A-Z]+' \
   scan-sim         '^SCAN SIM (PASS|FAIL)' \
   reset-sim        '^RESET SIM (PASS|FAIL)' \
@@ -21,7 +22,8 @@ SIGNOFF_PARTS := \
   slvt-share       '^SLVT SHARE (PASS|FAIL)' \
   kernel-latency   '^KERNEL LATENCY (PASS|FAIL)' \
   exceptions-check '^EXCEPTIONS CHECK (PASS|FAIL)' \
-  full-frame       '^(FIGURE full_frame_cycles|FULL FRAME (PASS|FAIL))'
+  full-frame       '^(FIGURE full_frame_cycles|FULL FRAME (PASS|FAIL))' \
+  views-check      '^VIEW CHECK (PASS|FAIL)'
 
 .PHONY: signoff signoff-full signoff-summary clock-final
 
@@ -44,9 +46,9 @@ SIGNOFF_ARGS ?=
 signoff-full:
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_FULL) -j $(NUM_CORES) $(SIGNOFF_ARGS)
 
-# Insertion delay and skew of the final database, with the routed clock tree.
+# Insertion delay and skew of the final database, on its extracted wires.
 clock-final:
-	CLOCK_DB=$(FINAL_ODB) $(MAKE) --no-print-directory clock-report
+	CLOCK_DB=$(FINAL_ODB) CLOCK_SPEF=$(basename $(FINAL_ODB)).spef $(MAKE) --no-print-directory clock-report
 
 signoff-summary:
 	@set -- $(SIGNOFF_PARTS); \
@@ -58,7 +60,7 @@ signoff-summary:
 	  if [ "$$2" = done ]; then \
 	    figure=$$(tail -n 1 $$log 2>/dev/null); \
 	  else \
-	    figure=$$(grep -E "$$2" $$log 2>/dev/null | sed -E 's/^(SIGNOFF|SCAN SIM|RESET SIM|UTILIZATION|CLOCK|SLVT SHARE|KERNEL LATENCY|EXCEPTIONS CHECK|FIGURE) //' | paste -sd ' ' -); \
+	    figure=$$(grep -E "$$2" $$log 2>/dev/null | sed -E 's/^(SIGNOFF|SCAN SIM|RESET SIM|UTILIZATION|CLOCK|SLVT SHARE|KERNEL LATENCY|EXCEPTIONS CHECK|VIEW CHECK|FIGURE) //' | paste -sd ' ' -); \
 	  fi; \
 	  if [ "$$status" = 0 ] && [ -n "$$figure" ]; then verdict=PASS; else verdict=FAIL; fi; \
 	  case "$$figure" in FAIL*|*' FAIL'*|ERROR*) verdict=FAIL ;; OPEN*) verdict=OPEN ;; esac; \

@@ -1,0 +1,133 @@
+# HAND-OFF VIEWS
+
+# The views are built from the final database, which may be the ECO's
+# through the finish stage. LEF and Liberty are also committed under views/.
+VIEWS_DIR       ?= $(abspath $(FLOW_BUILD)/../views)
+VIEWS_WORK      := $(FLOW_BUILD)/views
+VIEWS_DB        ?= $(finish_output)
+VIEWS_GDS       ?= $(FINAL_DIR)/final.gds
+VIEWS_THREADS   ?= 4
+VIEWS_COMMIT_DIR ?= $(SYNTH_ROOT)/views
+VIEWS_SCRIPTS   := $(SYNTH_ROOT)/flow/scripts
+VIEWS_SETTINGS  := $(VIEWS_SCRIPTS)/settings.tcl $(VIEWS_SCRIPTS)/route_settings.tcl
+VIEWS_SDC       := $(VIEWS_WORK)/model.sdc
+SDC_PROCEDURES     := /opt/signoff/sdc.tcl
+RCX_RULES       := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+
+VIEWS_RUN = cd $(SYNTH_ROOT) && PLACE_DIR=$(PLACE_DIR) CTS_DIR=$(CTS_DIR) ROUTE_DIR=$(ROUTE_DIR) \
+            FINAL_DIR=$(FINAL_DIR) VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) VIEWS_SDC=$(VIEWS_SDC) \
+            VIEWS_THREADS=$(VIEWS_THREADS)
+VIEWS_OPENROAD = $(OPENROAD) -no_init -no_splash -threads $(VIEWS_THREADS) -exit
+
+.PHONY: views views-commit views-check views-check-bad views-inputs
+
+# Each stage is redone when the content of its inputs changes, whatever the
+# dates. A stage's outputs are removed first, so a failed run leaves none.
+define views_stamp
+$(VIEWS_WORK)/$(1).sha256: views-inputs $(2)
+	@mkdir -p $(VIEWS_WORK) $(VIEWS_DIR)
+	@sha256sum $(2) > $$@.new
+	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+endef
+
+views-inputs: ;
+
+# GDS
+# The finish stage writes the GDS beside the database, so the database is
+# named too, and make finishes the block before it copies the GDS.
+$(eval $(call views_stamp,gds,$(VIEWS_DB) $(VIEWS_GDS)))
+
+$(VIEWS_DIR)/mauchline_sr.gds: $(VIEWS_WORK)/gds.sha256
+	cp $(VIEWS_GDS) $@
+
+# ABSTRACT, NETLISTS AND PARASITICS
+block_views  := $(addprefix $(VIEWS_DIR)/mauchline_sr,.lef .v _power.v _ss.spef _ff.spef)
+block_inputs := $(VIEWS_DB) $(RCX_RULES) $(VIEWS_SETTINGS) $(VIEWS_SCRIPTS)/views_block.tcl
+$(eval $(call views_stamp,block,$(block_inputs)))
+
+$(block_views) &: $(VIEWS_WORK)/block.sha256
+	rm -f $(block_views)
+	$(VIEWS_RUN) $(VIEWS_OPENROAD) -log $(VIEWS_WORK)/block.log $(VIEWS_SCRIPTS)/views_block.tcl
+
+# MODEL CONSTRAINTS
+# The models are written from the functional SDC without its port driver
+# and port load. The driver would put the delay of a cell outside the block
+# into every input arc. OpenSTA sets the load aside while it writes a model
+# but keeps it in the output delays, so the output tables would count the
+# chip's load twice.
+$(VIEWS_SDC): $(SYNTH_ROOT)/constraints/mauchline_sr_func.sdc $(SYNTH_ROOT)/flow/views.mk
+	@mkdir -p $(VIEWS_WORK)
+	sed -e '/^set_driving_cell /d' -e '/^set_load /d' $< > $@.new
+	! grep -n -E 'set_driving_cell|set_load' $@.new
+	mv $@.new $@
+
+# TIMING MODELS AND CLOCK LATENCY
+# One session for each corner, with that corner's libraries alone
+define views_corner
+timing_$(1)_views  := $(VIEWS_DIR)/mauchline_sr_$(1).lib $(VIEWS_DIR)/mauchline_sr_$(1)_clock.txt
+timing_$(1)_inputs := $(VIEWS_DB) $(VIEWS_DIR)/mauchline_sr_$(1).spef $(VIEWS_SDC) $(SDC_PROCEDURES) \
+                      $(VIEWS_SETTINGS) $(VIEWS_SCRIPTS)/views_timing.tcl
+$$(eval $$(call views_stamp,timing_$(1),$$(timing_$(1)_inputs)))
+
+$$(timing_$(1)_views) &: $(VIEWS_WORK)/timing_$(1).sha256
+	rm -f $$(timing_$(1)_views)
+	$(VIEWS_RUN) VIEWS_CORNER=$(1) $(VIEWS_OPENROAD) -log $(VIEWS_WORK)/timing_$(1).log $(VIEWS_SCRIPTS)/views_timing.tcl
+endef
+$(foreach corner,ss ff,$(eval $(call views_corner,$(corner))))
+
+# CONSTRAINTS BY MODE
+# As sign-off reads them, with the port budgets resolved on the extracted
+# database at SS and FF
+define views_mode
+constraints_$(1)_inputs := $(VIEWS_DB) $(VIEWS_DIR)/mauchline_sr_ss.spef $(VIEWS_DIR)/mauchline_sr_ff.spef \
+                           $(SYNTH_ROOT)/constraints/mauchline_sr_$(1).sdc $(SDC_PROCEDURES) \
+                           $(VIEWS_SETTINGS) $(VIEWS_SCRIPTS)/views_constraints.tcl
+$$(eval $$(call views_stamp,constraints_$(1),$$(constraints_$(1)_inputs)))
+
+$(VIEWS_DIR)/mauchline_sr_$(1).sdc: $(VIEWS_WORK)/constraints_$(1).sha256
+	rm -f $$@
+	$(VIEWS_RUN) VIEWS_MODE=$(1) $(VIEWS_OPENROAD) -log $(VIEWS_WORK)/constraints_$(1).log $(VIEWS_SCRIPTS)/views_constraints.tcl
+endef
+$(foreach mode,func shift,$(eval $(call views_mode,$(mode))))
+
+VIEWS_ALL := $(VIEWS_DIR)/mauchline_sr.gds $(block_views) $(timing_ss_views) $(timing_ff_views) \
+             $(VIEWS_DIR)/mauchline_sr_func.sdc $(VIEWS_DIR)/mauchline_sr_shift.sdc
+
+views: $(VIEWS_ALL)
+	cd $(VIEWS_DIR) && sha256sum $(notdir $(VIEWS_ALL)) > SHA256SUMS
+	@ls -l $(VIEWS_ALL)
+
+# COMMITTED VIEWS
+# The sign-off configuration's rebuilt entries compare these copies with a
+# fresh make views.
+VIEWS_COMMITTED := $(addprefix $(VIEWS_DIR)/,mauchline_sr.lef mauchline_sr_ss.lib mauchline_sr_ff.lib)
+
+views-commit: $(VIEWS_COMMITTED)
+	@mkdir -p $(VIEWS_COMMIT_DIR)
+	cp $(VIEWS_COMMITTED) $(VIEWS_COMMIT_DIR)/
+
+# VIEWS AGAINST THE BLOCK
+# Exits non-zero when a view differs from the block or a part cannot run.
+VIEW_CHECK_DIR ?= $(FLOW_BUILD)/view_check
+VIEW_CHECK_BAD := $(FLOW_BUILD)/view_check_bad
+VIEW_CASES     := $(SYNTH_ROOT)/tests/cases/views
+
+views-check: $(VIEWS_DB) $(VIEWS_COMMITTED) $(VIEWS_SDC)
+	$(VIEWS_RUN) VIEW_CHECK_VIEWS=$(VIEWS_DIR) VIEW_CHECK_DIR=$(VIEW_CHECK_DIR) $(VIEWS_OPENROAD) scripts/view_check.tcl
+
+# Must fail: copies of the views with the M3 obstruction taken out of the
+# LEF and the SS setup time of out_ready 50 ps late. Each must be reported
+# for its own reason, and the FF model must still pass.
+views-check-bad: $(VIEWS_DB) $(VIEWS_COMMITTED) $(VIEWS_SDC)
+	rm -rf $(VIEW_CHECK_BAD)
+	@mkdir -p $(VIEW_CHECK_BAD)/views
+	sed -f $(VIEW_CASES)/no_m3_obstruction.sed $(VIEWS_DIR)/mauchline_sr.lef > $(VIEW_CHECK_BAD)/views/mauchline_sr.lef
+	$(PYTHON) $(VIEW_CASES)/late_out_ready.py $(VIEWS_DIR)/mauchline_sr_ss.lib $(VIEW_CHECK_BAD)/views/mauchline_sr_ss.lib
+	cp $(VIEWS_DIR)/mauchline_sr_ff.lib $(VIEW_CHECK_BAD)/views/
+	$(VIEWS_RUN) VIEW_CHECK_VIEWS=$(VIEW_CHECK_BAD)/views VIEW_CHECK_DIR=$(VIEW_CHECK_BAD) \
+	  $(VIEWS_OPENROAD) scripts/view_check.tcl > $(VIEW_CHECK_BAD)/check.log 2>&1; test $$? -ne 0
+	cat $(VIEW_CHECK_BAD)/check.log
+	grep -E "^VIEW CHECK lef FAIL no obstruction over the core on M3$$" $(VIEW_CHECK_BAD)/check.log
+	grep -E "^VIEW CHECK ss FAIL out_ready setup rise [0-9.-]+ ps in the model" $(VIEW_CHECK_BAD)/check.log
+	grep -E "^VIEW CHECK ff PASS " $(VIEW_CHECK_BAD)/check.log
+	grep -E "^VIEW CHECK FAIL$$" $(VIEW_CHECK_BAD)/check.log

@@ -1,0 +1,7 @@
+# M3 left out of the obstructions
+/^  OBS$/,/^  END$/ {
+  /^    LAYER M3 ;$/ {
+    N
+    d
+  }
+}
