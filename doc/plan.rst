@@ -1508,11 +1508,17 @@ placed area of the 13-tap design with its timing registers (commit 11d692d):
 
 The core is then 199.746 x 279.720 um, the width rounded to the 0.054 um
 site and the height to the 0.27 um row. The die adds 1.08 um (four rows) on
-every side, 201.906 x 281.880 um. The placed design measures 52.99%
-(``place-13-53``), and 53.45% after placement repair. The final figure after
-the clock tree and routing is reported beside it. The macro band needs
+every side, 201.906 x 281.880 um (56,913 um2). The placed design measures
+52.99% (``place-13-53``), and 53.45% after placement repair. The final figure
+after the clock tree and routing is reported beside it. The macro band needs
 195.42 um of the core's width for the macros and their channels, which
 leaves 1.44 um between the pairs.
+
+The outline is frozen with the RTL. The floorplan settings give the core and
+die sizes as numbers, so a later netlist, ECO or synthesis change cannot move
+them, and the floorplan check fails when the database's core or die differs
+from them by more than 1 nm. The sign-off limits hold the die area to 56,900
+to 56,914 um2.
 
 Macros
 ~~~~~~
@@ -1739,8 +1745,9 @@ Clock tree as built
 ~~~~~~~~~~~~~~~~~~~
 
 The tree is built by ``flow/scripts/clock_tree.tcl`` on the scan-stitched
-placement (``scan_stitch.odb``, or ``place_repair.odb`` where that stage has
-not run). It has five parts:
+placement and balanced again by ``flow/scripts/route_clock.tcl`` on the
+first global route. The procedures that both share are in
+``flow/scripts/clock_balance.tcl``. The tree has these parts:
 
 - A trunk of three BUFx12f (LVT) from the ``clk_pix`` pin in the SW corner
   to the centre of the registers and gates, one buffer at the pin and one
@@ -1749,18 +1756,30 @@ not run). It has five parts:
   are taken off the tap before the build, because the builder treats them
   like macros there and hangs every plain register one level lower. Dummy
   loads and the builder's latency balancer are not used.
-- The tree builder's trees below each gate output, so every gated register
-  is on a tree. A register more than 30 um from its leaf buffer moves to a
-  nearer leaf of the same tree, or gets a buffer of its own. A gate whose
-  registers spread over more than 150 um (the ``row_word`` gate, whose 120
-  registers span 308 um) gets its own tree of root, region and leaf buffers
-  instead, since the builder's H-tree left 160 um leaf nets there.
-- A gate feed from the input of the last trunk stage. Five region buffers
-  beside that stage drive group buffers placed beside the gates. A gated
-  register sits two stages below its gate's feed, so the feed starts one
-  trunk stage early, and no register net carries a gate branch. Gates whose
-  registers still arrive more than 15 ps late move up to their region
-  buffer, and those more than 30 ps early get one more buffer.
+- Gate copies. A gate with more than 40 registers, or with registers spread
+  over more than 80 um, is copied, one copy for each region of its registers,
+  with the same clock, enable and test enable. A region of fewer than 16
+  registers joins its nearest neighbour. The 55 gates of the netlist become
+  168. Below one gate the builder's tree for 120 to 140 registers was 80 ps
+  deep, against 45 to 60 ps for 40, and the ``row_word`` registers span
+  298 um along the macro band.
+- The tree builder's trees below each gate output. A register more than
+  30 um from its leaf buffer, or left by the builder on a net that also
+  feeds buffers, moves to the nearest leaf net of the same tree, or gets a
+  buffer of its own. In signoff-2 such a register
+  (``u_cfg.kernel_write_data[134]_reg``) was the earliest of the block, 38 ps
+  before the plain registers' mean on extracted wires.
+- A gate feed from the input of the last trunk stage. Region buffers beside
+  that stage drive group buffers placed beside the gates. A gated register
+  sits two stages below its gate's feed, so the feed starts one trunk stage
+  early, and no register net carries a gate branch.
+- Gate balance. Each gate's registers are brought within 12.5 ps of the
+  plain registers' mean, one step a round for up to three rounds. An early
+  gate gets a buffer in front (about 25 ps), and a late one loses that buffer
+  or moves up to its region buffer. A gate never moves back the way it came.
+  A buffer of its own beside a late gate, fed from the trunk, was tried and
+  dropped, because each long wire on the trunk net delayed every register by
+  about 5 ps.
 - The eight SRAM clock pins are taken off before the build. Each gets a
   BUFx8 at the channel mouth below its pin, hung on the register tree net
   whose arrival, with the branch, comes closest to the plain registers'
@@ -1770,50 +1789,52 @@ Read-data registers that placement leaves up the macro channels are moved
 to the channel mouths before the build, so that the data, which has slack,
 runs down the channel and the clock does not.
 
+Placement estimates missed the routed clock arrivals of signoff-2 by 10 to
+31 ps, depending on the gate's distance from the trunk, while the guides'
+parasitics missed them by 31 to 44 ps, more evenly. So the ``route_clock``
+stage routes the block globally, attaches moved registers again and runs the
+same gate balance and SRAM attachment on the guides' parasitics, for up to
+two rounds. The repair on routed wires then runs in a session of its own
+(``global_route``), because after such edits the resizer stops with
+EST-0104 in the same session.
+
 After the tree the SDC is read again with ``clock_tree_built`` set, so that
 the port budgets count from the mean arrival at the registers.
 
-.. list-table:: ``clk_pix`` on route-13's stitched placement, SS, placement parasitics
+.. list-table:: ``clk_pix`` on signoff-2's stitched placement, SS (run clock-dev6)
    :header-rows: 1
 
    * - figure
-     - gates on register nets (route-13)
-     - gate feed (as built)
-     - limit
-   * - insertion, latest register or SRAM pin
-     - 365.4 ps
-     - 326.4 ps
-     - 350 ps
+     - signoff-2, placement estimate
+     - signoff-2, guides
+     - as now built, placement estimate
+     - as now built, guides
    * - earliest register
-     - 286.0 ps
-     - 264.5 ps
-     -
-   * - mean over registers
-     - 331.0 ps
-     - 297.1 ps
-     -
+     - 244.3 ps
+     - 254.7 ps
+     - 304.1 ps
+     - 315.5 ps
+   * - latest register or SRAM pin
+     - 346.4 ps
+     - 355.1 ps
+     - 334.6 ps
+     - 349.3 ps
    * - skew
-     - 79.4 ps
-     - 62.0 ps
-     - 80 ps
-   * - port registers against the mean
-     - 15.3 ps
-     - 9.9 ps
-     - 30 ps
-   * - worst clock-pin slew, TT
-     - 187.0 ps
-     - 27.3 ps
-     - 60 ps
+     - 102.1 ps
+     - 100.4 ps
+     - 30.5 ps
+     - 33.8 ps
    * - hold buffers in the repair after the tree
-     - 3,405
-     - 3,634
+     - 4,013
+     -
+     - 3,627
      -
 
-``clk_cfg`` has 133 registers, 126.8 ps of insertion and 6.3 ps of skew.
-The tree has 928 clock buffers. SLVT tree buffers gave 298.4 ps of insertion
-but 77.6 ps of skew, since the LVT gates do not speed up with them, so the
-tree stays LVT. Every figure here is an estimate until sign-off extracts the
-routed clock nets; the figures of the routed block are in the runs table.
+Every figure in this table is an estimate. The project's clock report on the
+final database reads the extracted SPEF that the finish stage writes, and the
+routed figures are in the runs table. The SLVT tree buffers that were tried
+earlier gave 298.4 ps of insertion but 77.6 ps of skew, since the LVT gates
+do not speed up with them, so the tree stays LVT.
 
 Routing
 ~~~~~~~
@@ -1835,17 +1856,19 @@ free for the chip's grid. Global routing uses the platform's derating of
    * - setup and hold repair at SS and FF
      - ``cts_repair.tcl``
      - ``route/cts_repair.odb``
+   * - global route, clock balance on its parasitics
+     - ``route_clock.tcl``
+     - ``route/route_clock.odb``
    * - global route and repair on its parasitics
      - ``global_route.tcl``
      - ``route/global_route.odb``
    * - detailed route, 8 threads
      - ``detail_route.tcl``
      - ``route/detail_route.odb``
-   * - ECO on extracted parasitics (``make eco``, not yet in
-       ``make signoff``)
+   * - ECO on extracted parasitics
      - ``eco.tcl``
      - ``route/eco.odb``
-   * - antenna check, fill, final database, DEF and GDS
+   * - fill, final database, DEF, GDS, SPEF and antenna check
      - ``finish.tcl``
      - ``final/final.odb``
 
@@ -1853,7 +1876,11 @@ Setup is repaired against the SS views and hold at both SS and FF, with
 10 ps of margin over the SDC's 8 ps hold uncertainty, and with 10 ps of
 setup margin at global route. Both margins and a 20% slew margin in
 ``repair_design`` cover the gap between estimated and extracted wires that
-the first routed run showed.
+the first routed run showed. At the SRAM clock pins the flow's constraints
+raise the hold uncertainty to 23 ps, so the repair leaves 15 ps more at the
+fakeram data, address and control pins. In signoff-2 the 10 ps margin was
+13 ps too little there after extraction (FF hold -3.3 ps into the kernel
+bank's write data).
 
 The ECO stage fixes the last violations on the routed database. It
 extracts with OpenRCX, reads the SPEF at SS and FF, repairs setup (3 ps of
@@ -2114,7 +2141,9 @@ gives the bad input on which each is seen to fail, most of them through a
      - a target of 60%
    * - ``clock-report``
      - Latest and earliest ``clk_pix`` arrival at the register and macro clock
-       pins at SS, and the spread of port registers about the mean.
+       pins at SS, and the spread of port registers about the mean. On the
+       final database it reads the SPEF that the finish stage extracts, and
+       on a placed one it estimates the wires.
      - 350 ps insertion, 80 ps skew, 30 ps spread
      - tightened limits
    * - ``slvt-share``
@@ -2151,6 +2180,14 @@ gives the bad input on which each is seen to fail, most of them through a
      - Cycles of one 1920x1080 frame on RTL with the compositor always ready.
      - 9,300,000
      - a limit of 8,000,000
+   * - ``views-check``
+     - The hand-off Liberty models against the block at SS and FF (input
+       setup and hold, output clock-to-output, both edges), and the abstract
+       LEF against the database (pins, supply pins on M7, obstructions on M1
+       to M7).
+     - 0.5 ps (inputs), 3 ps (outputs)
+     - a LEF without its M3 obstruction, and an SS model with ``out_ready``
+       50 ps late
 
 The kernel walk counts 9 edges on the 13-tap netlist. The skid entry gives a
 longer route to ``out_data``, but only a stalled pixel takes it, so it is not
@@ -2286,12 +2323,28 @@ Mutants
 
 Sign-off's mutant check on the RTL of commit 11d692d
 caught 29 of 30 mutants over all modules and 20 of 20 in control logic. The
-survivor inverts the index of the window's valid tag from the centre column
-to its older neighbour in the end-of-frame flag. The flag also needs the last
-column of the last row at the centre, and the column before it is then always
-a column of the same row with the same valid tag, so no input can show the
-change. The check's proof did not settle it within its time, so it stays
-listed as a survivor.
+survivor inverts bit 0 of the valid index ``HASH_CENTRE`` (2) in the window's
+end-of-frame flag, so the flag reads ``centre_valid[3]``, an element that the
+three-entry array does not have. Verilator returns a fixed value for that
+read, 1 in the check's runs, so the mutant flags the end of a frame on the
+last column of the bottom row whether or not that column is valid. A value
+of 0 would never flag it, and the reload and workload runs fail on that.
+
+``make mutant-proof`` (``scripts/mutant_proof.sh``, part of ``make test``)
+shows that the survivor changes no output of the block in functional mode.
+On the flattened RTL the flag's forward cone, with ``frame_done`` cut, stays
+inside the window, hash, blend and output port and reaches no port. A miter
+of those four units, once with the original and once with the mutant copy,
+on the same free inputs and from free start states, then proves with
+SymbiYosys and ABC's PDR engine that ``frame_done`` is equal on every cycle.
+The proof is complete (an inductive invariant), not bounded. It assumes
+``scan_en`` low and the pixel reset held over the first two edges. With
+``scan_en`` free it finds a counterexample of 51 steps, in which the open
+gates reload the output entry on a bubble. Sign-off holds ``scan_en`` at 0 in
+every mutant run, and in the netlist ``scan_en`` turns every flop into a
+shift stage, so we do not count that as a weakness of the bench.
+``make mutant-proof-bad`` must find a counterexample for a copy whose flag is
+never set (49 steps).
 
 RTL freeze
 ----------
