@@ -44,10 +44,12 @@ foreach inst [$block getInsts] {
 # REPAIR ON EXTRACTED PARASITICS
 # The repair times new and changed nets on incremental global routes, and
 # every net is detail-routed again below. Setup therefore keeps a margin of
-# its own, and hold the flow's.
+# its own, and hold the flow's. Slew is repaired first, since the routed
+# wires of signoff-3 left one input 8 ps over the SS limit.
 set eco_setup_margin 3.0   ;# ps
 set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer $layer_adjustment
 global_route -start_incremental
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes $setup_passes
 repair_timing -hold -setup_margin $eco_setup_margin -hold_margin $hold_margin -max_buffer_percent 20
 
