@@ -105,6 +105,14 @@ if {$violations > 0} {
   utl::error FLW 602 "$violations routing violations remain, listed in $route_dir/eco_drc.rpt"
 }
 
+# ROUTED DATABASE
+# Extraction drops the router's patch wires, so the database is written
+# before it, and renamed to eco.odb only once the checks below pass. In
+# signoff-3 the database written after extraction had lost them, and
+# sign-off's routing check found 15,959 M2 minimum-area violations.
+file delete $route_dir/eco.odb
+write_db $route_dir/eco_unchecked.odb
+
 # TIMING AFTER
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $route_dir/eco.spef
@@ -141,5 +149,5 @@ if {$losses ne {}} {
   utl::error FLW 603 "timing after the ECO is worse than before:\n[join $losses \n]"
 }
 
-write_db $route_dir/eco.odb
+file rename -force $route_dir/eco_unchecked.odb $route_dir/eco.odb
 puts "saved $route_dir/eco.odb"
