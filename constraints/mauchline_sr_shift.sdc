@@ -31,13 +31,21 @@ set pix [at_mean_arrival clk_pix]
 set cfg [at_mean_arrival clk_cfg]
 
 # South, scan
-# Seven chains are clocked by clk_pix and one by clk_cfg. All scan pins are
-# timed against clk_pix, because in this mode both clocks come from one pin.
-set scan_inputs [get_ports -filter "direction == input" scan_*]
-set_input_delay {*}$pix -max 4000 $scan_inputs
-set_input_delay {*}$pix -min 0 $scan_inputs
-set_output_delay {*}$pix -max 4000 [get_ports scan_out*]
-set_output_delay {*}$pix -min 0 [get_ports scan_out*]
+# Seven chains are clocked by clk_pix and chain 7 by clk_cfg. In this mode
+# both clock pins carry the one shift clock, and each chain's pins are timed
+# against the mean arrival of its own clock, as in the flow's constraints.
+# Timed against clk_pix, scan_out[7] missed its hold at FF by 14 ps, since
+# the clk_pix registers are clocked 131 ps after the clk_cfg ones there.
+set pix_scan_in [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set pix_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$pix -max 4000 $pix_scan_in
+set_input_delay {*}$pix -min 0 $pix_scan_in
+set_output_delay {*}$pix -max 4000 $pix_scan_out
+set_output_delay {*}$pix -min 0 $pix_scan_out
+set_input_delay {*}$cfg -max 4000 [get_ports {scan_in[7]}]
+set_input_delay {*}$cfg -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$cfg -max 4000 [get_ports {scan_out[7]}]
+set_output_delay {*}$cfg -min 0 [get_ports {scan_out[7]}]
 
 # Stream and register ports
 # The tester holds the functional inputs and ignores the functional outputs
