@@ -5,11 +5,89 @@ Mauchline-SR is one flat ASAP7 block, ``mauchline_sr``, with eight fakeram
 macros inside. It sits on the main video path between the frame-buffer
 reader on its west edge and the compositor on its east edge, and software
 reaches it through a register port on its south edge. These notes give what
-the chip must provide around it. The ports and registers are specified in
-the interface notes, and the design in the design specification.
+the chip must provide around it and what the hand-off views contain. The
+ports and registers are specified in the interface notes, and the design in
+the design specification. Figures name the run that made them (runs table
+in ``runs/``), and a figure that rests on the typical-only SRAM views is an
+estimate.
 
-Clocks and resets
------------------
+Hand-off views
+--------------
+
+``make views`` builds the views into ``build/views`` from the final
+database, which is the ECO stage's result taken through the finish stage.
+``make signoff`` builds them too. The LEF and the two Liberty models are
+also committed under ``views/``, and sign-off proves that they equal the
+rebuilt ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``mauchline_sr.gds``
+     - the block's layout with every standard cell as an instance of the
+       kit's own GDS cell. The kit has no layout for the fakeram macros, so
+       their eight instances (six ``fakeram7_2048x39``, two
+       ``fakeram_256x128``) point to empty cells, and the chip must supply
+       the SRAM layouts. The routing to the macro pins is in the top cell.
+   * - ``mauchline_sr.lef`` (committed)
+     - abstract: the 201.906 x 281.88 um outline, every signal pin on its
+       layer, VDD and VSS on the 19 M7 straps each, and obstructions over
+       the whole core on M1 to M7. Nothing of the block is above M7.
+   * - ``mauchline_sr_ss.lib``, ``mauchline_sr_ff.lib`` (committed)
+     - timing models at SS and FF, each written in a session with only
+       that corner's libraries and the extracted SPEF, from the functional
+       SDC without its port driver and port load
+   * - ``mauchline_sr.v``, ``mauchline_sr_power.v``
+     - final netlist, without and with the supply-only cells (fillers, taps,
+       end caps) and supply pins
+   * - ``mauchline_sr_ss.spef``, ``mauchline_sr_ff.spef``
+     - extracted parasitics. ASAP7 has one set of extraction rules, so both
+       files carry the same values
+   * - ``mauchline_sr_func.sdc``, ``mauchline_sr_shift.sdc``
+     - the constraints of each mode as sign-off reads them, written out with
+       the port budgets' reference registers resolved to pins
+   * - ``mauchline_sr_ss_clock.txt``, ``mauchline_sr_ff_clock.txt``
+     - the mean clock insertion of the registers, for the top level's tree
+
+``make views-check`` compares each model with the block's own extracted
+timing at the same corner: setup and hold at every stream and register
+input, and clock-to-output at every output, both edges, with zero port
+delays, a 10 fF load, no uncertainty and no derates on both sides. The
+tolerance is 0.5 ps at the inputs and 3 ps at the outputs, because the model
+lumps the load at the output buffer and leaves out the short wire to the pin,
+which makes its clock-to-output up to 2.3 ps early. The check also compares
+the LEF with the database. Reset and scan pins are left out, because the SDC
+bounds them by exceptions and not by budgets.
+
+Points that the models do not carry:
+
+- No derate and no uncertainty. The chip applies its own on-chip variation
+  to the block's arcs.
+- One clock-to-output arc for each output, from the latest path. The
+  earliest edge at an output comes up to 32.8 ps sooner at SS and 21.2 ps at
+  FF (``out_data``, measured on signoff-2's database), so a hold check
+  at the top against the block's outputs is optimistic by that much.
+- The setup arcs of the reset and scan pins come from their
+  ``set_max_delay`` bounds. The chip must constrain those pins as the
+  block's SDC does.
+
+Pins
+----
+
+The tables below are written by ``make pin-map`` (``scripts/pin_map.tcl``)
+from the final database and the stitching stage's chain file, here those of
+signoff-3. Positions are pin centres in um from the die's SW corner, along
+the edge: from the west edge for pins on the south edge, and from the south
+edge for pins on the west and east edges. Every signal pin is a 0.024 x
+0.084 um rectangle at the die edge, and the bits of a bus stand 0.768 um
+apart, bit 0 first.
+
+.. include:: integration_pins.rst
+
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
@@ -17,23 +95,44 @@ Clocks and resets
    * - pin
      - what the chip provides
    * - ``clk_pix``
-     - 1.188 GHz, from the SoC's clock root at the block's SW corner. The
-       block's own insertion delay is limited to 350 ps so that the east
-       port meets the compositor on the same clock.
+     - 1.188 GHz, from the SoC's clock root at the block's SW corner
    * - ``clk_cfg``
      - 200 MHz, asynchronous to ``clk_pix``
-   * - ``rst_pix_n``, ``rst_cfg_n``
-     - active low, asynchronous at the pins, each held for at least three
-       cycles of its own clock with the clock running. Each is synchronized
-       inside the block.
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - 0 in functional mode. In shift both clock pins carry the 100 MHz
        shift clock.
 
+The block's own tree is built and balanced inside it. Its insertion delay
+from each clock pin to the registers, which the chip's tree must allow for,
+is:
+
+.. list-table:: Mean insertion of the registers (signoff-3, from the views' clock files)
+   :header-rows: 1
+
+   * - clock
+     - SS
+     - FF
+   * - ``clk_pix``
+     - 263.7 ps
+     - 187.3 ps
+   * - ``clk_cfg``
+     - 85.0 ps
+     - 56.1 ps
+
+At SS the project's clock report on the extracted final database gives
+``clk_pix`` a latest register or SRAM pin at 316.0 ps, a skew of 41.0 ps
+and the port registers within 7.9 ps of the mean (signoff-3).
+
+The east port meets the compositor on the same clock because the block's
+insertion is capped at 350 ps at SS. The compositor's registers should be
+clocked at the block's mean register arrival at ``clk_pix`` plus the pin's
+own arrival, so that the port budgets below hold as they were signed off.
+
 Port timing
 -----------
 
-Port delays count from the mean clock arrival at the block's registers.
+Port delays count from the mean clock arrival at the block's registers, as
+the block's SDC sets them with ``at_mean_arrival``.
 
 .. list-table::
    :header-rows: 1
@@ -64,29 +163,116 @@ Port delays count from the mean clock arrival at the block's registers.
      - 4.0 ns
      - shift clock
 
-Every port is timed with a ``BUFx4_ASAP7_75t_L`` driver and a 10 fF load.
+Every port is timed with a ``BUFx4_ASAP7_75t_L`` driver and a 10 fF load,
+and every port has a buffer of its own inside the block.
+
+.. list-table:: Stream port slack on signoff-3's final database, functional constraints, finish stage's extraction
+   :header-rows: 1
+
+   * - path
+     - setup SS
+     - hold SS
+     - setup FF
+     - hold FF
+   * - east outputs (``out_*``)
+     - +269.5 ps
+     - +124.8 ps
+     - +375.9 ps
+     - +62.9 ps
+   * - ``out_ready`` in
+     - +59.9 ps
+     - +65.1 ps
+     - +220.5 ps
+     - +17.8 ps
+   * - west inputs (``in_*``)
+     - +65.1 ps
+     - +70.8 ps
+     - +239.8 ps
+     - +16.6 ps
+   * - ``in_ready`` out
+     - +203.8 ps
+     - +196.9 ps
+     - +322.4 ps
+     - +92.4 ps
+
+The closest east path is ``out_ready`` into the output port's clock-gate
+enable, 59.9 ps at SS.
+
+Resets
+------
+
+``rst_pix_n`` and ``rst_cfg_n`` are active low and asynchronous at the pins.
+Each must be held for at least three cycles of its own clock with the clock
+running. Both edges of each pass a two-stage synchronizer, and the domain is
+then reset synchronously, because ASAP7's scan flops have no asynchronous
+reset. The domain therefore enters and leaves reset two rising edges after
+the pin changes, or three where the pin changes close to an edge.
+
+- After ``rst_pix_n``, the block is paused and idle, with ``in_ready`` and
+  ``out_valid`` at 0 until the domain has left reset. The kernels in the
+  macros are kept, and the other pixel-side registers take their reset
+  values.
+- After ``rst_cfg_n``, the register port takes a request from the first
+  cycle after its domain leaves reset. A request in the first cycle after
+  either reset is carried out once and acknowledged once.
+- A reset of one side during a register transaction has the outcomes given
+  in the interface notes (Resets).
+
+Software loads the kernels (256 entries of eight words), the pre-scaler
+taps, the hash thresholds, the blend table and the frame size, and then
+clears the pause bit. To change any of them later, it sets the pause bit,
+waits for the idle bit, writes, and clears the pause bit again. A write of
+the filter state at any other time is refused and flagged in the status
+register.
+
+Scan
+----
+
+Eight chains are stitched in the layout: seven on ``clk_pix`` and one on
+``clk_cfg``. ``scan_en`` high selects shift in every flop, and every clock
+gate is then open. The chains are listed with the pins above. ``scan_in``
+and ``scan_out`` each have a buffer at the port. Chain 7 runs on
+``clk_cfg``, so the tester must clock both pins. No chain ends on a
+synchronizer's first stage.
 
 Power
 -----
 
-The block's supply pins are its M7 straps (VDD and VSS). The chip's M8 and
-M9 grid runs over the block and feeds those straps where its M8 straps cross
-them. The block's static drop limit of 3% is its own drop from those feed
-points, and it is judged with M8 straps assumed 25 um apart for each rail.
-The chip's grid budget must therefore sit above the block's 3%, and the chip
-must keep its M8 straps over the block at that pitch or closer. M8 and M9
-carry no signal of the block.
+The block's supply pins are its M7 straps (VDD and VSS, 19 each, 0.544 um
+wide at a 10.8 um pitch). The chip's M8 and M9 grid runs over the block and
+feeds those straps where its M8 straps cross them, and M8 and M9 carry no
+signal of the block. The static drop is judged from feed points where M8
+straps, 25 um apart for each rail, cross the block's M7 straps. The chip must
+keep its M8 straps over the block at that pitch or closer, and its own grid
+budget sits on top of the block's share.
 
-For IR analysis the macros are taken at 2.5 mW for each 2048x39 and 4 mW for
-each 256x128.
+.. list-table:: Power and static drop (signoff-3, sign-off's power and IR checks, estimates)
+   :header-rows: 1
 
-Software
---------
+   * - figure
+     - value
+   * - power at the throughput workload, TT
+     - 69.7 mW, of which the macros 49.8 mW and the clock 9.0 mW
+   * - worst static drop, VDD
+     - 0.84% (5.87 mV) against 3%
+   * - worst static drop, VSS
+     - 0.76% (5.35 mV) against 3%
 
-The block comes out of reset paused and idle. Software loads the kernels
-(256 entries of eight words), the pre-scaler taps, the hash thresholds, the
-blend table and the frame size, and then clears the pause bit. To change any
-of them later, it sets the pause bit, waits for the idle bit, writes, and
-clears the pause bit again. A write of the filter state at any other time is
-refused and flagged in the status register. After a pixel-side reset the
-kernels are kept, and the other registers return to their reset values.
+The workload is the bench's throughput run, and the activity comes from a
+simulation without cell delays, so glitch power is left out.
+
+For the drop analysis the macros are taken at 2.5 mW for each 2048x39 and
+4 mW for each 256x128, since the fakeram views carry no power data.
+
+Estimates and what sign-off did not judge
+-----------------------------------------
+
+- The fakeram Liberty views are typical only. Every slack, clock and power
+  figure that touches a macro pin rests on them, with a 10% derate, and is an
+  estimate.
+- The fakeram GDS cells are empty, so DRC and LVS saw the macros as black
+  boxes with their LEF pins.
+- Sign-off does not compare the block's Liberty models with its layout. The
+  project's view check does, at SS and FF, within the tolerances above.
+- The models carry no derate or uncertainty, and their output arcs are the
+  latest paths only.

@@ -1419,8 +1419,11 @@ delays are 0 on every port.
      - 4,000 ps
      - ``shift``
 
-In ``shift`` the scan pins of the ``clk_cfg`` chain are also timed against
-``clk_pix``, since both clocks come from one pin.
+In ``shift`` both clock pins carry the one shift clock, and each chain's
+scan pins are timed against the mean arrival of its own clock, so the
+``clk_cfg`` chain's pins count from ``clk_cfg``. Timed against ``clk_pix``,
+``scan_out[7]`` missed its hold at FF by 14.3 ps in signoff-3, because the
+``clk_pix`` registers are clocked 131 ps after the ``clk_cfg`` ones there.
 
 Exceptions
 ----------
@@ -1882,17 +1885,22 @@ fakeram data, address and control pins. In signoff-2 the 10 ps margin was
 13 ps too little there after extraction (FF hold -3.3 ps into the kernel
 bank's write data).
 
-The ECO stage fixes the last violations on the routed database. It
-extracts with OpenRCX, reads the SPEF at SS and FF, repairs setup (3 ps of
-margin) and hold inside an incremental global route, and legalizes only the
-new and resized cells. It then removes every signal wire and routes the
-block again from its guides, since routing beside the kept wires crashed
-the router in OpenROAD 26Q2 with over a million markers on untouched nets.
-The stage stops without a database if a routing violation remains or any
-corner's negative slack is worse than before. A full reroute takes about
-50 minutes and 25 GB on 8 threads, so the stage needs the machine to
-itself. ``make final FINISH_START=build/flow/route/eco.odb`` takes its
-result to the GDS. The fakeram inputs need
+The ECO stage fixes the last violations on the routed database, and
+``make signoff`` finishes from its result. It extracts with OpenRCX, reads
+the SPEF at SS and FF, repairs slew, then setup (3 ps of margin) and hold
+inside an incremental global route, and legalizes only the new and resized
+cells. It then removes every signal wire and routes the block again from its
+guides, since routing beside the kept wires crashed the router in OpenROAD
+26Q2 with over a million markers on untouched nets, and a trial with only
+the changed nets rerouted ended in a segmentation fault. The database is
+written before the final extraction, because the extraction drops the
+router's patch wires, and it becomes ``eco.odb`` only if no routing
+violation remains and no corner's negative slack is worse than before. The
+reroute takes about 45 minutes and 24 GB on 8 threads, so the stage needs
+the machine to itself. ``FINISH_START=build/flow/route/detail_route.odb``
+skips it.
+
+The fakeram inputs need
 about 50 ps of hold at every corner, and the repair adds buffers at the
 channel mouths for them. The ASAP7 technology LEF has no antenna rules and
 the kit no diode, so ``check_antennas`` is run and finds nothing to repair.
@@ -1902,7 +1910,11 @@ can break spacing to the wires above them.
 The GDS is streamed by KLayout with the platform's layer map. The LEF files
 are passed by absolute path, since the platform's ``.lyt`` looks for them
 relative to the DEF, and every standard cell stays an instance of the
-kit's own GDS cell. The fakeram macros have no layout in the kit and stay
+kit's own GDS cell. KLayout's DEF reader leaves out the half-width
+extension of a segment inside a path, which the database keeps, so the
+stream adds a square of the wire's width on every routing point without an
+extension of its own. Without it, six wire ends of signoff-3 came 6 to 9 nm
+short of the database. The fakeram macros have no layout in the kit and stay
 empty cells.
 
 For the static drop, the supply is fed at M7 points where the assumed M8
@@ -1988,9 +2000,8 @@ Constraints
 ~~~~~~~~~~~
 
 - ``shift``: both clocks at 10 ns. ``scan_in`` and ``scan_out`` have 4.0 ns
-  each way against ``clk_pix`` at its mean arrival. The ``clk_cfg`` chain is
-  timed against ``clk_pix`` as well, because the tester drives both clock pins
-  from one source. The held-field bound of the register port ends at the
+  each way against the mean arrival of the chain's own clock, ``clk_cfg`` for
+  chain 7 and ``clk_pix`` for the others. The held-field bound of the register port ends at the
   pixel registers, because the last flop of chain 7 is a held field and its
   path to ``scan_out[7]`` is a shift path.
 - ``func``: ``scan_in`` is bounded to 841.75 ps with no hold check and

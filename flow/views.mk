@@ -19,7 +19,7 @@ VIEWS_RUN = cd $(SYNTH_ROOT) && PLACE_DIR=$(PLACE_DIR) CTS_DIR=$(CTS_DIR) ROUTE_
             VIEWS_THREADS=$(VIEWS_THREADS)
 VIEWS_OPENROAD = $(OPENROAD) -no_init -no_splash -threads $(VIEWS_THREADS) -exit
 
-.PHONY: views views-commit views-check views-check-bad views-inputs
+.PHONY: views views-commit views-check views-check-bad views-inputs pin-map
 
 # Each stage is redone when the content of its inputs changes, whatever the
 # dates. A stage's outputs are removed first, so a failed run leaves none.
@@ -131,3 +131,10 @@ views-check-bad: $(VIEWS_DB) $(VIEWS_COMMITTED) $(VIEWS_SDC)
 	grep -E "^VIEW CHECK ss FAIL out_ready setup rise [0-9.-]+ ps in the model" $(VIEW_CHECK_BAD)/check.log
 	grep -E "^VIEW CHECK ff PASS " $(VIEW_CHECK_BAD)/check.log
 	grep -E "^VIEW CHECK FAIL$$" $(VIEW_CHECK_BAD)/check.log
+
+# PIN MAP
+# The integration notes include the pin and chain tables written from the
+# final database.
+pin-map: $(VIEWS_DB) $(PLACE_DIR)/scan_stitch.chains
+	cd $(SYNTH_ROOT) && PIN_MAP_DESIGN=$(VIEWS_DB) PIN_MAP_CHAINS=$(PLACE_DIR)/scan_stitch.chains \
+	  PIN_MAP_OUT=$(SYNTH_ROOT)/doc/integration_pins.rst $(VIEWS_OPENROAD) scripts/pin_map.tcl

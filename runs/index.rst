@@ -162,3 +162,56 @@ means the step was not reached or not measured.
      - 0 router violations; sign-off DRC not run
      - 215 cells added
      - sign-off from a clean checkout
+   * - ``clock-dev3``
+     - b7cb4bd flow, tree script under work, on signoff-2's stitched placement
+     - clock tree only; gate copies for the ``row_word`` gate, trunk-fed
+       buffers for late gates
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - plain registers' mean 300.9 to 342.4 ps after the trunk-fed buffers
+     - closure on the frozen outline
+   * - ``clock-dev5``
+     - as clock-dev3, copies by 80 um and 64 registers
+     - clock tree only
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - plain registers' mean 376.8 ps; trunk-fed buffers dropped
+     - closure on the frozen outline
+   * - ``clock-dev4``
+     - as clock-dev5, no trunk-fed buffers
+     - clock tree only
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - skew 57.1 ps (copies of one register), then 136.2 ps (64-register
+       regions, not analysed)
+     - closure on the frozen outline
+   * - ``clock-dev6``
+     - 0fa86a9 tree (40-register regions), on signoff-2's stitched placement
+     - clock tree, repair, route_clock, global route
+     - global route +11.9
+     - 0
+     - global route +8.7
+     - 0
+     - not run
+     - skew 30.5 ps on placement estimates, 33.8 ps on the guides
+     - closure on the frozen outline
+   * - ``signoff-3``
+     - 4766b02, clean clone
+     - ``make signoff``: ECO stage, GDS, views, sign-off, own checks
+     - sign-off setup func SS +5.4, shift SS +643.1
+     - 0
+     - sign-off func FF +8.5; shift FF -14.3 (scan_out[7])
+     - 0 on every layer
+     - 0 router violations in the ECO; sign-off routing 20,529 and DRC
+       35,113 markers (patches lost in the ECO's extraction)
+     - 53,644 placed cells; insertion 316.0 ps, skew 41.0 ps (extracted)
+     - closure on the frozen outline
