@@ -56,6 +56,21 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan ports stand in the RTL with their outputs tied low; flops are swapped and chains stitched in layout"
 
+# HAND-OFF VIEWS
+# make views-commit copies the abstract and the two timing models from
+# build/views, where make views writes them from the final database.
+[[rebuilt]]
+committed = "views/mauchline_sr.lef"
+built = "build/views/mauchline_sr.lef"
+
+[[rebuilt]]
+committed = "views/mauchline_sr_ss.lib"
+built = "build/views/mauchline_sr_ss.lib"
+
+[[rebuilt]]
+committed = "views/mauchline_sr_ff.lib"
+built = "build/views/mauchline_sr_ff.lib"
+
 # POWER
 # Feed points where the chip's M8 straps, 25 um apart for each rail, cross
 # the block's M7 straps. The lists are written by flow/scripts/power_sources.tcl
