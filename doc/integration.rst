@@ -16,9 +16,11 @@ Hand-off views
 
 ``make views`` builds the views into ``build/views`` from the final
 database, which is the ECO stage's result taken through the finish stage.
-``make signoff`` builds them too. The LEF and the two Liberty models are
-also committed under ``views/``, and sign-off proves that they equal the
-rebuilt ones.
+``make signoff`` builds them too. The LEF and the two Liberty models of
+release 1.0 (commit affb8e7, signoff-4) are also committed under
+``views/``, and sign-off proves that they equal the rebuilt ones. In
+signoff-4 the GDS is 190 MB, the LEF 22 kB, each Liberty model 102 kB, the
+netlists 6.1 MB and 47 MB, and each SPEF 86 MB.
 
 .. list-table::
    :header-rows: 1
@@ -78,7 +80,7 @@ Pins
 
 The tables below are written by ``make pin-map`` (``scripts/pin_map.tcl``)
 from the final database and the stitching stage's chain file, here those of
-signoff-3. Positions are pin centres in um from the die's SW corner, along
+signoff-4. Positions are pin centres in um from the die's SW corner, along
 the edge: from the west edge for pins on the south edge, and from the south
 edge for pins on the west and east edges. Every signal pin is a 0.024 x
 0.084 um rectangle at the die edge, and the bits of a bus stand 0.768 um
@@ -106,22 +108,22 @@ The block's own tree is built and balanced inside it. Its insertion delay
 from each clock pin to the registers, which the chip's tree must allow for,
 is:
 
-.. list-table:: Mean insertion of the registers (signoff-3, from the views' clock files)
+.. list-table:: Mean insertion of the registers (signoff-4, from the views' clock files)
    :header-rows: 1
 
    * - clock
      - SS
      - FF
    * - ``clk_pix``
-     - 263.7 ps
-     - 187.3 ps
+     - 264.2 ps
+     - 187.7 ps
    * - ``clk_cfg``
-     - 85.0 ps
+     - 84.9 ps
      - 56.1 ps
 
 At SS the project's clock report on the extracted final database gives
-``clk_pix`` a latest register or SRAM pin at 316.0 ps, a skew of 41.0 ps
-and the port registers within 7.9 ps of the mean (signoff-3).
+``clk_pix`` a latest register or SRAM pin at 315.8 ps, a skew of 40.1 ps
+and the port registers within 8.0 ps of the mean (signoff-4).
 
 The east port meets the compositor on the same clock because the block's
 insertion is capped at 350 ps at SS. The compositor's registers should be
@@ -166,7 +168,7 @@ the block's SDC sets them with ``at_mean_arrival``.
 Every port is timed with a ``BUFx4_ASAP7_75t_L`` driver and a 10 fF load,
 and every port has a buffer of its own inside the block.
 
-.. list-table:: Stream port slack on signoff-3's final database, functional constraints, finish stage's extraction
+.. list-table:: Stream port slack on signoff-4's final database, functional constraints, finish stage's extraction
    :header-rows: 1
 
    * - path
@@ -175,28 +177,28 @@ and every port has a buffer of its own inside the block.
      - setup FF
      - hold FF
    * - east outputs (``out_*``)
-     - +269.5 ps
-     - +124.8 ps
-     - +375.9 ps
-     - +62.9 ps
+     - +272.4 ps
+     - +128.0 ps
+     - +376.8 ps
+     - +64.3 ps
    * - ``out_ready`` in
-     - +59.9 ps
-     - +65.1 ps
-     - +220.5 ps
-     - +17.8 ps
+     - +56.0 ps
+     - +62.3 ps
+     - +219.3 ps
+     - +16.5 ps
    * - west inputs (``in_*``)
-     - +65.1 ps
-     - +70.8 ps
-     - +239.8 ps
-     - +16.6 ps
+     - +63.0 ps
+     - +68.5 ps
+     - +239.6 ps
+     - +15.8 ps
    * - ``in_ready`` out
-     - +203.8 ps
-     - +196.9 ps
-     - +322.4 ps
-     - +92.4 ps
+     - +209.4 ps
+     - +197.1 ps
+     - +325.4 ps
+     - +91.6 ps
 
 The closest east path is ``out_ready`` into the output port's clock-gate
-enable, 59.9 ps at SS.
+enable, 56.0 ps at SS.
 
 Resets
 ------
@@ -246,7 +248,7 @@ straps, 25 um apart for each rail, cross the block's M7 straps. The chip must
 keep its M8 straps over the block at that pitch or closer, and its own grid
 budget sits on top of the block's share.
 
-.. list-table:: Power and static drop (signoff-3, sign-off's power and IR checks, estimates)
+.. list-table:: Power and static drop (signoff-4, sign-off's power and IR checks, estimates)
    :header-rows: 1
 
    * - figure
@@ -254,9 +256,9 @@ budget sits on top of the block's share.
    * - power at the throughput workload, TT
      - 69.7 mW, of which the macros 49.8 mW and the clock 9.0 mW
    * - worst static drop, VDD
-     - 0.84% (5.87 mV) against 3%
+     - 0.84% (5.90 mV) against 3%
    * - worst static drop, VSS
-     - 0.76% (5.35 mV) against 3%
+     - 0.77% (5.38 mV) against 3%
 
 The workload is the bench's throughput run, and the activity comes from a
 simulation without cell delays, so glitch power is left out.

@@ -243,11 +243,144 @@ of control.
 
 The routed block of signoff-3.
 
+signoff-4 and release 1.0
+-------------------------
+
+signoff-4 ran ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` in
+signoff-3's checkout, updated to 3f98b6b. Synthesis, placement, the tree and
+routing were up to date, since their inputs had not changed, so the run
+started at the ECO stage (50 minutes) and then built the finish, the views
+and sign-off, 120 minutes in all. Once ``make views`` had written the views,
+the run was held before sign-off, the three committed views and their
+``[[rebuilt]]`` entries were committed with an empty pending list (affb8e7),
+the checkout was updated to that commit, and the run went on. The locked
+files were put beside the checkout, so the lock check ran. Every stage of
+affb8e7 is the content of this build, and the run's verdict is::
+
+    SIGNOFF PASS mauchline_sr: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF RUN PASS
+
+``signoff run signoff/mauchline_sr.toml --release`` on the same build and
+commit, beside it (40 minutes), ended::
+
+    SIGNOFF PASS mauchline_sr: 30 passed; not applicable: frozen, antenna, levels, faults
+
+.. list-table:: signoff-4, ECO stage on its own extraction
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - setup SS
+     - -11.3 ps (1 endpoint)
+     - +8.6 ps
+   * - hold SS
+     - +0.4 ps
+     - +13.7 ps
+   * - setup FF
+     - +143.3 ps
+     - +139.9 ps
+   * - hold FF
+     - -2.6 ps
+     - +2.7 ps
+   * - cells
+     -
+     - 312 added (20 of them for slew), 1 resized
+
+.. list-table:: signoff-4, worst path for each mode and corner (sign-off, extracted)
+   :header-rows: 1
+
+   * - mode, corner
+     - setup
+     - hold
+   * - func SS
+     - +8.6 ps, ``g_macro[3]`` read data to ``row_word[4][24]``
+     - +13.7 ps, ``u_filter.kernel_low[53]`` to ``u_cfg.kernel_write_data[37]``
+   * - func TT
+     - +96.9 ps, ``g_macro[1]`` read data to ``row_word[4][26]``
+     - +7.1 ps, as SS
+   * - func FF
+     - +139.9 ps, ``g_macro[2]`` read data to ``row_word[1][9]``
+     - +2.7 ps, as SS
+   * - shift SS
+     - +645.2 ps, ``u_cfg.pixel_rdata[7]`` to ``cfg_rdata[7]``
+     - +13.7 ps, as func
+   * - shift TT
+     - +710.9 ps, as SS
+     - +7.1 ps, as func
+   * - shift FF
+     - +746.3 ps, as SS
+     - +2.7 ps, as func
+
+The clock report on the final database and its extracted SPEF::
+
+    CLOCK clk_pix.earliest 275.7 ps
+    CLOCK clk_pix.mean 298.8 ps
+    CLOCK clk_pix.insertion 315.8 ps limit 350.0 PASS
+    CLOCK clk_pix.skew 40.1 ps limit 80.0 PASS
+    CLOCK clk_pix.port_spread 8.0 ps limit 30.0 PASS
+
+That leaves 34.2 ps of insertion, 39.9 ps of skew and 22.0 ps of port
+spread. Sign-off's own figures are 37.5 ps of skew, 26.9 ps of clock-pin
+slew at TT and 15.2 ps of port skew.
+
+.. list-table:: signoff-3 and signoff-4 against signoff-2
+   :header-rows: 1
+
+   * - figure
+     - signoff-2
+     - signoff-3
+     - signoff-4
+   * - setup func SS
+     - +12.1 ps
+     - +5.4 ps
+     - +8.6 ps
+   * - hold FF (worst mode)
+     - -3.3 ps
+     - -14.3 ps (shift, ``scan_out[7]``)
+     - +2.7 ps
+   * - hold TT
+     - +5.0 ps
+     - +14.9 ps
+     - +7.1 ps
+   * - clock skew, project report
+     - 101.9 ps (placement estimate)
+     - 41.0 ps (extracted)
+     - 40.1 ps (extracted)
+   * - insertion, project report
+     - 346.3 ps
+     - 316.0 ps
+     - 315.8 ps
+   * - routing, DRC, LVS
+     - pass
+     - fail (lost patches, short wire ends)
+     - pass
+   * - IR, VDD and VSS
+     - 0.53%, 0.62%
+     - 0.84%, 0.76%
+     - 0.84% (5.90 mV), 0.77% (5.38 mV)
+   * - placed cells, final utilization
+     - 53,688, 54.73%
+     - 53,644, 54.87%
+     - 53,688, 54.88%
+
+Two figures moved the wrong way. SS setup is 3.5 ps below signoff-2,
+because the balanced tree no longer gives the grid-line macros' read data
+the useful skew of the late ``row_word`` registers. The static drop rose by
+0.3 points on VDD and 0.15 on VSS. Its worst point is beside a gate-feed
+buffer (``clkbuf_pix_gates_49``), and the tree now has 1,161 buffers with
+the gate copies and delay buffers, which we take to be the cause, though
+the drop was not analysed further. Both stay within their limits.
+
+.. image:: ../doc/images/routed.png
+   :width: 400
+
+The routed block of signoff-4.
+
 What is open
 ------------
 
-signoff-4, a ``make signoff`` of 3f98b6b in the same checkout, with every
-stage up to global and detailed routing unchanged, reruns the ECO, finish,
-views and sign-off with the four fixes. Until it has run, the four misses
-stand in ``signoff/pending``.
-
+- The ECO stage still routes the whole block again, as the workaround that
+  its comment records; the incremental reroute was not made to work.
+- The fakeram views are typical only, so every figure that rests on them is
+  an estimate.

@@ -215,3 +215,24 @@ means the step was not reached or not measured.
        35,113 markers (patches lost in the ECO's extraction)
      - 53,644 placed cells; insertion 316.0 ps, skew 41.0 ps (extracted)
      - closure on the frozen outline
+   * - ``signoff-4``
+     - 3f98b6b flow in signoff-3's checkout, sign-off on affb8e7
+     - ``make signoff``: ECO stage, GDS, views, sign-off, own checks
+     - sign-off setup func SS +8.6, shift SS +645.2
+     - 0
+     - sign-off +2.7 at FF, +7.1 at TT, +13.7 at SS, both modes
+     - 0 on every layer
+     - 0 router violations, 0 sign-off DRC
+     - 47,740 synthesized, 53,688 placed cells; insertion 315.8 ps, skew
+       40.1 ps (extracted); SIGNOFF PASS, SIGNOFF RUN PASS
+     - closure on the frozen outline
+   * - ``release-1.0``
+     - affb8e7 (tag 1.0), signoff-4's build
+     - ``signoff run --release``
+     - as signoff-4
+     - 0
+     - as signoff-4
+     - 0
+     - 0
+     - SIGNOFF PASS, 30 passed, lock included
+     - closure on the frozen outline
