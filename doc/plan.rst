@@ -1834,8 +1834,10 @@ the port budgets count from the mean arrival at the registers.
      -
 
 Every figure in this table is an estimate. The project's clock report on the
-final database reads the extracted SPEF that the finish stage writes, and the
-routed figures are in the runs table. The SLVT tree buffers that were tried
+final database reads the extracted SPEF that the finish stage writes. On the
+routed, extracted block of signoff-4 it gives 315.8 ps of insertion, 40.1 ps
+of skew and 8.0 ps of port spread at SS, which leaves 34 ps, 40 ps and 22 ps
+for later ECO buffers. The SLVT tree buffers that were tried
 earlier gave 298.4 ps of insertion but 77.6 ps of skew, since the LVT gates
 do not speed up with them, so the tree stays LVT.
 
