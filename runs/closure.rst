@@ -380,6 +380,9 @@ The routed block of signoff-4.
 What is open
 ------------
 
+- signoff-4 reused signoff-3's synthesis, placement, tree and routing,
+  whose inputs had not changed. A ``make signoff`` of affb8e7 from an empty
+  build has not been run.
 - The ECO stage still routes the whole block again, as the workaround that
   its comment records; the incremental reroute was not made to work.
 - The fakeram views are typical only, so every figure that rests on them is
