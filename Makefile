@@ -34,5 +34,5 @@ early: $(PLACE_DIR)/detail_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/detail_place.odb --out build/signoff/early -j $(NUM_CORES)
 
 # CONTINUOUS INTEGRATION
-test: function mutant-proof mutant-proof-bad detail-place early floorplan-check floorplan-check-bad \
+test: function mutant-proof mutant-proof-bad compare-proof compare-proof-bad detail-place early floorplan-check floorplan-check-bad \
       kernel-latency kernel-latency-bad exceptions-check exceptions-check-bad
