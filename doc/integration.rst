@@ -17,10 +17,14 @@ Hand-off views
 ``make views`` builds the views into ``build/views`` from the final
 database, which is the ECO stage's result taken through the finish stage.
 ``make signoff`` builds them too. The LEF and the two Liberty models of
-release 1.0 (commit affb8e7, signoff-4) are also committed under
+release 1.0 (commit b556faa, signoff-5) are also committed under
 ``views/``, and sign-off proves that they equal the rebuilt ones. In
-signoff-4 the GDS is 190 MB, the LEF 22 kB, each Liberty model 102 kB, the
-netlists 6.1 MB and 47 MB, and each SPEF 86 MB.
+signoff-5 the GDS is 190 MB, the LEF 22 kB, each Liberty model 102 kB, the
+netlists 6.1 MB and 47 MB, and each SPEF 86 MB. signoff-5 rebuilt every
+stage from an empty build and came to the same figures as signoff-4:
+the LEF and both Liberty models are byte-identical to signoff-4's, and so
+are the sign-off figures. Figures below that name signoff-4 were read on
+that run's database and were not read again.
 
 .. list-table::
    :header-rows: 1
@@ -80,7 +84,7 @@ Pins
 
 The tables below are written by ``make pin-map`` (``scripts/pin_map.tcl``)
 from the final database and the stitching stage's chain file, here those of
-signoff-4. Positions are pin centres in um from the die's SW corner, along
+signoff-5. Positions are pin centres in um from the die's SW corner, along
 the edge: from the west edge for pins on the south edge, and from the south
 edge for pins on the west and east edges. Every signal pin is a 0.024 x
 0.084 um rectangle at the die edge, and the bits of a bus stand 0.768 um
@@ -108,7 +112,7 @@ The block's own tree is built and balanced inside it. Its insertion delay
 from each clock pin to the registers, which the chip's tree must allow for,
 is:
 
-.. list-table:: Mean insertion of the registers (signoff-4, from the views' clock files)
+.. list-table:: Mean insertion of the registers (signoff-5, from the views' clock files)
    :header-rows: 1
 
    * - clock
@@ -123,7 +127,7 @@ is:
 
 At SS the project's clock report on the extracted final database gives
 ``clk_pix`` a latest register or SRAM pin at 315.8 ps, a skew of 40.1 ps
-and the port registers within 8.0 ps of the mean (signoff-4).
+and the port registers within 8.0 ps of the mean (signoff-5).
 
 The east port meets the compositor on the same clock because the block's
 insertion is capped at 350 ps at SS. The compositor's registers should be
@@ -248,7 +252,7 @@ straps, 25 um apart for each rail, cross the block's M7 straps. The chip must
 keep its M8 straps over the block at that pitch or closer, and its own grid
 budget sits on top of the block's share.
 
-.. list-table:: Power and static drop (signoff-4, sign-off's power and IR checks, estimates)
+.. list-table:: Power and static drop (signoff-5, sign-off's power and IR checks, estimates)
    :header-rows: 1
 
    * - figure

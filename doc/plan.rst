@@ -368,7 +368,7 @@ Sizing
 
 ``KERNEL_TAPS`` sets the size. At 21 taps synthesis gave 56,392 cells and the
 first placement 54,278 cells before repair, against some 48,000 planned, so
-we chose 13 taps, the lowest value the requirements accept. After the timing
+13 taps were chosen, the lowest value the requirements accept. After the timing
 changes the block places 45,144 cells before repair and 46,695 after it at
 13 taps, and a tap costs about 914 cells. The clock tree and hold repair add
 some 1,000 to 1,500 cells more, so 13 taps stays the nearest to 48,000. The
@@ -1167,7 +1167,7 @@ Without the two ignored samples, a pixel reset that ends just before a new
 request reaches the pixel side leaves a stale ``armed`` of 0 in the
 configuration synchronizer. The request is then withdrawn although the pixel
 side, armed again, carries it out, so it is carried out twice and the next
-acknowledge is taken for the wrong request. We saw this in simulation, and
+acknowledge is taken for the wrong request. This was seen in simulation, and
 the settle step costs no time, because a true acknowledge cannot arrive
 sooner.
 
@@ -1303,7 +1303,7 @@ from the pixel clock and from the Vt and scan targets.
        merged copy would load two rows of the macro read path and leave the
        rows behind it unproved against the RTL
 
-We compared ABC's two scripts on the first complete RTL, at SS with ideal
+ABC's two scripts were compared on the first complete RTL, at SS with ideal
 clocks and no wires. The area script meets the pixel period, and the speed
 script misses it in the hash and the pre-scaler.
 
@@ -1326,7 +1326,7 @@ script misses it in the hash and the pre-scaler.
      - 17.6%
      - +18 ps
 
-We use the area script. Placement, the clock tree and repair add to the SLVT
+The flow uses the area script. Placement, the clock tree and repair add to the SLVT
 share, which must stay at or below 28%, so the choice is checked again at the
 first placement.
 
@@ -1488,7 +1488,7 @@ Outline
 Utilization is the placed area of the cells (with scan flops, taps and end
 caps) plus the macros, over the core, measured by the project's floorplan
 check on the placed, scan-replaced design before timing repair. The target
-is 53%, and the check allows 1.5 points either way. We first sized the core
+is 53%, and the check allows 1.5 points either way. The core was first sized
 from the synthesis area with a scan-flop allowance, placed the 21-tap design
 (52.99% on a 202.446 x 283.5 um core), and then sized it again from the
 placed area of the 13-tap design with its timing registers (commit 11d692d):
@@ -1835,7 +1835,7 @@ the port budgets count from the mean arrival at the registers.
 
 Every figure in this table is an estimate. The project's clock report on the
 final database reads the extracted SPEF that the finish stage writes. On the
-routed, extracted block of signoff-4 it gives 315.8 ps of insertion, 40.1 ps
+routed, extracted block of signoff-5 it gives 315.8 ps of insertion, 40.1 ps
 of skew and 8.0 ps of port spread at SS, which leaves 34 ps, 40 ps and 22 ps
 for later ECO buffers. The SLVT tree buffers that were tried
 earlier gave 298.4 ps of insertion but 77.6 ps of skew, since the LVT gates
@@ -1898,8 +1898,9 @@ the changed nets rerouted ended in a segmentation fault. The database is
 written before the final extraction, because the extraction drops the
 router's patch wires, and it becomes ``eco.odb`` only if no routing
 violation remains and no corner's negative slack is worse than before. The
-reroute takes about 45 minutes and 24 GB on 8 threads, so the stage needs
-the machine to itself. ``FINISH_START=build/flow/route/detail_route.odb``
+reroute took 45 minutes on 8 threads in signoff-3 and 100 minutes in
+signoff-5, on a slower machine, and up to 24 GB, so the stage needs the
+machine to itself. ``FINISH_START=build/flow/route/detail_route.odb``
 skips it.
 
 The fakeram inputs need
@@ -2066,7 +2067,7 @@ pins are joined to the supply nets by global connection, and the flow stops
 on an unconnected supply pin or a grid piece that does not reach the pins.
 
 The chip's M8 and M9 grid feeds the block's M7 straps where its M8 straps
-cross them. We assume M8 straps 25 um apart for each rail, so every M7 strap
+cross them. The analysis assumes M8 straps 25 um apart for each rail, so every M7 strap
 has a feed every 25 um. The 3% limit (21 mV at 0.7 V) is the block's own drop
 from those points. The integration notes state this assumption, so that the
 chip's grid budget is set above it.
@@ -2083,7 +2084,7 @@ cells' 80 mA is spread over the 150 x 115 um that they occupy, or
 28 ohm/um. A via stack from M2 to M5 has one cut on each level, 46 ohm in
 all.
 
-We take the drop as the sum of the worst drops on each layer, with the
+The drop is taken as the sum of the worst drops on each layer, with the
 current spread evenly over the logic band and each layer fed at its straps
 above. A strap of resistance ``r`` per um that carries ``i`` per um over a
 half-span ``L`` drops ``r i L^2 / 2``.
@@ -2130,7 +2131,7 @@ confirms more than about 200 mW, the M7 pitch over the array is halved to
 Own checks
 ----------
 
-Sign-off does not measure every target, so we keep short scripts for the
+Sign-off does not measure every target, so the project keeps short scripts for the
 rest. Each prints one verdict line with its figure and exits non-zero when the
 target is missed or the script cannot run (a missing database, a path end that
 is not found). ``make signoff`` runs them after the sign-off command, prints
@@ -2355,9 +2356,25 @@ The proof is complete (an inductive invariant), not bounded. It assumes
 ``scan_en`` free it finds a counterexample of 51 steps, in which the open
 gates reload the output entry on a bubble. Sign-off holds ``scan_en`` at 0 in
 every mutant run, and in the netlist ``scan_en`` turns every flop into a
-shift stage, so we do not count that as a weakness of the bench.
+shift stage, so that is not counted as a weakness of the bench.
 ``make mutant-proof-bad`` must find a counterexample for a copy whose flag is
 never set (49 steps).
+
+In signoff-5, and in CI on b556faa, with the ``signoff`` command at version
+1.6d, the check caught 28 of 30 mutants over all modules (93.3%, one more
+proved equivalent by the check itself) and still 20 of 20 in control logic.
+The second survivor holds bit 0 of the left operand of one compare
+``values[i] >= values[j]`` in the hash's column maximum (``largest`` in
+``sr_hash``, on ``u_window.window_upper[140]``) at 0. The compare then
+differs only where the left value is odd and equal to the right one; the
+right value then wins its own compares, and since the function ORs the
+winners, the result is the same. ``make compare-proof``
+(``scripts/compare_proof.sh``, part of ``make test``) takes the function
+from the RTL, mutates each of its 20 compares in turn in the same way, and
+proves with Yosys's SAT solver, over all 50 input bits, that the result is
+unchanged: complete, since the function is combinational. Holding bit 0 at 1
+is equivalent too, so ``make compare-proof-bad`` holds bit 9 at 1 and must
+find a counterexample.
 
 RTL freeze
 ----------

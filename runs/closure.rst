@@ -36,7 +36,7 @@ causes, of which the record of signoff-2 had named two:
 - Placement estimates missed the routed arrivals by 10 to 31 ps depending on
   the gate's place, so a balance made on them alone could not hold.
 
-We then tried these trees on signoff-2's own scan-stitched placement
+These trees were then tried on signoff-2's own scan-stitched placement
 (figures on placement estimates at SS unless the column says otherwise):
 
 .. list-table::
@@ -102,6 +102,34 @@ finished, one of them to keep memory for signoff-3. The full reroute is
 therefore kept, as the workaround that the stage's own comment records
 (over a million markers on untouched nets, then a crash, in OpenROAD 26Q2).
 In signoff-3 it took 45.0 minutes on 8 threads and peaked at 23.6 GB.
+
+A further trial, ``eco-trial-5``, ran incremental rounds (not committed) on
+a copy of signoff-5's routed database. The routed database was extracted in
+a session of its own (37 seconds), so that the wires that OpenRCX rewrites
+never reach the router; the repair then added the same 20 slew and 292 hold
+buffers as the committed stage, legalization moved no other cell, and only
+the 604 changed nets were left without wires, with the clock nets'
+double-spacing rule held off while the kept clock wires were routed beside.
+The router's lines, on 6 threads::
+
+    [INFO DRT-0195] Start 0th optimization iteration.
+        Completing 10% with 0 violations.
+        elapsed time = 00:01:24, memory = 8203.58 (MB).
+        Completing 20% with 0 violations.
+        elapsed time = 00:04:26, memory = 17048.93 (MB).
+        Completing 30% with 158 violations.
+        elapsed time = 00:07:27, memory = 20410.42 (MB).
+
+The machine then ran out of memory, with two sign-off runs beside it, and
+the kernel stopped the router (``Out of memory: Killed process 30625
+(openroad.bin) ... anon-rss:20964644kB``). With the untouched wires kept
+the markers stayed in the hundreds, not the million of the first trial, but
+the router took as much memory as the full reroute, and its first
+iteration went no faster (30% in 7.5 minutes on 6 threads, against 80% in
+22 minutes on 8 in the detailed-route stage of signoff-5). The
+trial did not reach a routed database, and it was not run again in this
+session, since a run needs the machine to itself for about as long as the
+full reroute.
 
 .. list-table:: signoff-3, ECO stage on its own extraction
    :header-rows: 1
@@ -238,13 +266,8 @@ power 69.7 mW at TT (estimate), die 56,913.26 um2, 47,740 synthesized and
 frame on RTL), coverage 100% of lines and branches, mutants 96.7% and 100%
 of control.
 
-.. image:: ../doc/images/routed.png
-   :width: 400
-
-The routed block of signoff-3.
-
-signoff-4 and release 1.0
--------------------------
+signoff-4 and the release trial
+-------------------------------
 
 signoff-4 ran ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` in
 signoff-3's checkout, updated to 3f98b6b. Synthesis, placement, the tree and
@@ -369,21 +392,84 @@ because the balanced tree no longer gives the grid-line macros' read data
 the useful skew of the late ``row_word`` registers. The static drop rose by
 0.3 points on VDD and 0.15 on VSS. Its worst point is beside a gate-feed
 buffer (``clkbuf_pix_gates_49``), and the tree now has 1,161 buffers with
-the gate copies and delay buffers, which we take to be the cause, though
+the gate copies and delay buffers, which is taken to be the cause, though
 the drop was not analysed further. Both stay within their limits.
+
+signoff-5 and release 1.0
+-------------------------
+
+signoff-5 ran ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` on a fresh
+clone of b556faa, with an empty build folder, on a new machine of the same
+kind (15 cores at 2.0 GHz, 47 GB). The locked files were put beside the
+checkout, so the lock check ran. b556faa holds the scripts, constraints and
+committed views of affb8e7; the commits between them change documents only.
+Every stage ran, 328 minutes in all:
+
+.. list-table:: signoff-5, stage times on 8 threads
+   :header-rows: 1
+
+   * - stages
+     - minutes
+   * - synthesis to scan stitching
+     - 13
+   * - tree, tree repair, clock route, global route
+     - 38
+   * - detailed route
+     - 101
+   * - ECO stage (reroute 99.9 minutes, peak 23.9 GB)
+     - 109
+   * - finish
+     - 4
+   * - views
+     - 7
+   * - sign-off, beside the release run
+     - 44
+   * - own checks
+     - 11
+
+The run's verdicts::
+
+    SIGNOFF PASS mauchline_sr: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF RUN PASS
+
+The router of the detailed-route stage took 94 minutes here, against 48 in
+signoff-3, on a slower machine, and ended with 0 violations as there. Every
+figure came out as in signoff-4. The ECO stage saw the same timing before
+its repair (SS setup -11.3 ps on one endpoint, FF hold -2.6 ps) and after it
+(SS setup +8.6 ps, FF hold +2.7 ps, 312 cells added, one resized); the LEF
+and both Liberty views are byte-identical to the committed ones, which
+sign-off's rebuilt check also proved; ``runs/signoff.csv`` as written by
+``--record`` equals signoff-4's; and every other sign-off figure quoted
+below and in the README is signoff-4's. The one difference is in the mutant
+check, whose notes now name a second survivor (design specification,
+mutants); it passes with 28 of 30 caught (93.3%) and 20 of 20 in control
+logic.
+
+release-1.0 ran ``signoff run signoff/mauchline_sr.toml --release --out
+build/signoff/release -j 7`` on signoff-5's build, started once ``make
+views`` had written the views, beside the make run's own sign-off
+(50 minutes). It ended::
+
+    SIGNOFF PASS mauchline_sr: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Release 1.0 is therefore b556faa. The earlier ``--release`` run on
+signoff-4's build (``release-trial``, affb8e7) had also ended
+``SIGNOFF PASS`` with 30 checks passed.
 
 .. image:: ../doc/images/routed.png
    :width: 400
 
-The routed block of signoff-4.
+The routed block of signoff-5.
 
 What is open
 ------------
 
-- signoff-4 reused signoff-3's synthesis, placement, tree and routing,
-  whose inputs had not changed. A ``make signoff`` of affb8e7 from an empty
-  build has not been run.
 - The ECO stage still routes the whole block again, as the workaround that
-  its comment records; the incremental reroute was not made to work.
+  its comment records. The incremental reroute has not reached a routed
+  database in four trials: a router crash, two trials stopped before they
+  finished (one to keep memory for signoff-3), and ``eco-trial-5``, stopped
+  by the machine's memory.
+- SS setup is +8.6 ps, 3.5 ps below signoff-2, and the static drop rose by
+  0.3 points on VDD; the rise was not analysed beyond its worst point.
 - The fakeram views are typical only, so every figure that rests on them is
   an estimate.

@@ -7,7 +7,7 @@ within 30 ps of the mean arrival, at SS. 1,198 registers sit on the plain
 clock, and the rest behind 42 leaf clock gates (4 to 288 registers each).
 ``clk_cfg`` has 133 registers near the register port.
 
-We built the trees on a copy of the legalized placement
+The trees were built on a copy of the legalized placement
 (``detail_place.odb`` of 2026-12-20 16:37:18 UTC, sha256 ``9f5eda1c...``),
 taken before placement was rebuilt at 16:53. The stage is ``make cts-trial``
 and the figures come from ``make clock-report``. Every figure is a late
@@ -85,7 +85,7 @@ fourth grid-line macros::
 The 24 channel registers also pulled the register tree's root into the
 macro band (125, 135 um). The trunk's last buffer and the tree builder's two
 root buffers (``clkbuf_regs_0_``, ``clkbuf_0_...``) all sat at the tap and
-cost 112 ps between them. We moved the channel registers onto the macro
+cost 112 ps between them. The channel registers were then moved onto the macro
 branches and ended the trunk one stage early, at the builder's root.
 
 Run 2

@@ -9,8 +9,8 @@ flops. Global routing as an estimate found no overflow (9.1% usage, M3 at
 22.8%).
 
 Placement leaves high-fanout nets unbuffered, so its own timing report
-(-5,843 ps) says little. We buffered a copy (``repair_design``) and grouped
-the failing endpoints by unit:
+(-5,843 ps) says little. A copy was buffered (``repair_design``), and
+the failing endpoints were grouped by unit:
 
 .. list-table:: Worst setup slack at SS after buffering, placement parasitics
    :header-rows: 1
@@ -66,7 +66,7 @@ still in the hash products and the filter's carry-save levels.
 
 The held register-port fields had been bounded at one pixel period. The
 access that reads them is taken on the third ``clk_pix`` edge after their
-request is launched, so they have two periods. We set the bound to 1,600 ps,
+request is launched, so they have two periods. The bound is set to 1,600 ps,
 which leaves 83 ps for skew, and the frame-size check behind them then
 passes.
 

@@ -226,12 +226,46 @@ means the step was not reached or not measured.
      - 47,740 synthesized, 53,688 placed cells; insertion 315.8 ps, skew
        40.1 ps (extracted); SIGNOFF PASS, SIGNOFF RUN PASS
      - closure on the frozen outline
-   * - ``release-1.0``
-     - affb8e7 (tag 1.0), signoff-4's build
+   * - ``release-trial``
+     - affb8e7, signoff-4's build
      - ``signoff run --release``
      - as signoff-4
      - 0
      - as signoff-4
+     - 0
+     - 0
+     - SIGNOFF PASS, 30 passed, lock included
+     - closure on the frozen outline
+   * - ``signoff-5``
+     - b556faa, fresh clone, empty build
+     - ``make signoff``: every stage from synthesis, GDS, views, sign-off,
+       own checks
+     - sign-off setup func SS +8.6, shift SS +645.2
+     - 0
+     - sign-off +2.7 at FF, +7.1 at TT, +13.7 at SS, both modes
+     - 0 on every layer
+     - 0 router violations, 0 sign-off DRC
+     - 47,740 synthesized, 53,688 placed cells; insertion 315.8 ps, skew
+       40.1 ps (extracted); SIGNOFF PASS, SIGNOFF RUN PASS, 328 minutes
+     - closure on the frozen outline
+   * - ``eco-trial-5``
+     - b556faa with the incremental ECO rounds (not committed), on a copy
+       of signoff-5's routed database
+     - ECO stage: separate extraction, repair, reroute of the 604 changed
+       nets only
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - 158 router markers at 30% of the first iteration, then killed
+     - 20.4 GB when the machine's memory ran out beside two sign-off runs
+     - closure on the frozen outline
+   * - ``release-1.0``
+     - b556faa, signoff-5's build
+     - ``signoff run --release``
+     - as signoff-5
+     - 0
+     - as signoff-5
      - 0
      - 0
      - SIGNOFF PASS, 30 passed, lock included

@@ -13,7 +13,7 @@ Clock tree
 ----------
 
 The trial on the first placement missed at 439 ps of insertion and 137 ps
-of skew. We applied its three fixes:
+of skew. Its three fixes were applied:
 
 - The 43 read-data registers up the macro channels are moved to the channel
   mouths before the build, and the SRAM clock pins hang on the register tree
@@ -36,8 +36,8 @@ The same script on the earlier, larger outline gave 434 ps and 143 ps, so
 the smaller core accounts for much of the gain. Moving the branches costs
 the plain registers too: they arrived at 255 to 297 ps before the move and
 at 328 to 370 ps after it, because each gate's branch wire lands on a net
-that the registers share. On the earlier outline we tried three other
-ways, and none was better:
+that the registers share. On the earlier outline three other ways were
+tried, and none was better:
 
 .. list-table:: Tree variants on the earlier outline, SS, placement parasitics
    :header-rows: 1

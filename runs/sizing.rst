@@ -2,7 +2,7 @@ Sizing: KERNEL_TAPS
 ===================
 
 The specification plans some 48,000 placed cells and lets ``KERNEL_TAPS``
-move between 13 and 25 to reach it. We synthesized and placed the whole block
+move between 13 and 25 to reach it. The whole block was synthesized and placed
 at the planned 21 taps first, with every unit at full size and the eight
 macros at their real size.
 
@@ -34,7 +34,7 @@ nets, which is why it holds fewer cells than synthesis.
 Synthesizing the filter alone with generic Yosys gave 7,292 cells at 13 taps,
 11,750 at 21 and 13,905 at 25, about 560 cells a tap. At 21 taps the placed
 block is 6,300 cells above 48,000, so every tap count above 13 moves it
-further away. We chose 13, the lowest count accepted, which we estimated at about 49,800
+further away. 13 was chosen, the lowest count accepted, estimated at about 49,800
 placed cells. ``place-13`` placed 49,261 cells before repair (1,261 above
 48,000), and 51,448 after buffering and setup repair. The utilization is
 51.86% there, because the outline was sized from the 21-tap placement; the
@@ -50,7 +50,7 @@ Sizing again after timing closure
 ---------------------------------
 
 The pipeline registers added for timing (placed timing record) changed the
-arithmetic, and the cell count fell. We measured it again at 13 taps and at
+arithmetic, and the cell count fell. It was measured again at 13 taps and at
 18, on the same RTL (commit 11d692d).
 
 .. list-table::
@@ -76,5 +76,5 @@ A tap now costs about 914 placed cells. The clock tree and hold repair still
 add cells after placement repair: the trial on the first placement added 780
 clock buffers, and hold repair adds some hundreds more. At 13 taps the final
 block is therefore close to 48,000 cells, and each further tap would move it
-about 900 cells above. We keep 13 taps.
+about 900 cells above, so the block keeps 13 taps.
 

@@ -1,7 +1,7 @@
 Synthesis script
 ================
 
-The flow maps the block with ABC. We compared ABC's speed and area scripts
+The flow maps the block with ABC. ABC's speed and area scripts were compared
 on the first complete RTL (21 taps), both with ``SYNTH_ARGS = -noabc`` and an
 empty adder map, at SS with ideal clocks and no wires.
 
@@ -28,7 +28,7 @@ empty adder map, at SS with ideal clocks and no wires.
      - +18.5
 
 The area script maps for delay at the clock period and then recovers area,
-so it met the period where the speed script did not. We kept it. The speed
+so it met the period where the speed script did not, and it was kept. The speed
 run used RTL from a few minutes earlier, so the comparison is close rather
 than exact. The SLVT share grows with repair against its 28% limit and is
 checked again at each placement.
