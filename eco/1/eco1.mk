@@ -90,7 +90,8 @@ ECO1_THREADS   ?= 4
 ECO1_SCRIPTS   := $(ROUTE_SCRIPTS)/settings.tcl $(ROUTE_SCRIPTS)/route_settings.tcl
 ECO1_RUN        = cd $(SYNTH_ROOT) && PLACE_DIR=$(PLACE_DIR) CTS_DIR=$(ECO1_ROUTE_DIR) ROUTE_DIR=$(ECO1_ROUTE_DIR) \
                   FINAL_DIR=$(ECO1_FINAL_DIR) ECO1_DIR=$(ECO1_ROUTE_DIR) ECO1_THREADS=$(ECO1_THREADS) \
-                  PYTHON_EXE=$(PYTHON_EXE) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -threads $(ECO1_THREADS) -exit
+                  PYTHON_EXE=$(PYTHON_EXE) QT_QPA_PLATFORM=offscreen
+ECO1_OPENROAD   = $(OPENROAD) -no_init -no_splash -threads $(ECO1_THREADS) -exit
 
 eco1_patch_inputs   = $(finish_output) $(FINAL_DIR)/final.spef $(ECO1_PATCH) $(ROUTE_SDC) eco/1/patch.tcl
 eco1_scratch_inputs = $(ECO1_ROUTE_DIR)/patched.odb eco/1/route_scratch.tcl
@@ -111,19 +112,20 @@ $(foreach stage,patch scratch splice finish,$(eval $(call eco1_stamp,$(stage))))
 $(ECO1_ROUTE_DIR)/patched.odb: $(ECO1_ROUTE_DIR)/patch.sha256
 	rm -f $@
 	$(ECO1_RUN) ECO1_START=$(finish_output) ECO1_START_SPEF=$(FINAL_DIR)/final.spef ECO1_PATCH=$(ECO1_PATCH) \
-	  -log $(ECO1_ROUTE_DIR)/patch.log eco/1/patch.tcl
+	  $(ECO1_OPENROAD) -log $(ECO1_ROUTE_DIR)/patch.log eco/1/patch.tcl
 
 $(ECO1_ROUTE_DIR)/scratch_routed.def: $(ECO1_ROUTE_DIR)/scratch.sha256
 	rm -f $@
-	$(ECO1_RUN) -log $(ECO1_ROUTE_DIR)/scratch.log eco/1/route_scratch.tcl
+	$(ECO1_RUN) $(ECO1_OPENROAD) -log $(ECO1_ROUTE_DIR)/scratch.log eco/1/route_scratch.tcl
 
 $(ECO1_ROUTE_DIR)/routed.odb: $(ECO1_ROUTE_DIR)/splice.sha256
 	rm -f $@
-	$(ECO1_RUN) -log $(ECO1_ROUTE_DIR)/splice.log eco/1/route_splice.tcl
+	$(ECO1_RUN) $(ECO1_OPENROAD) -log $(ECO1_ROUTE_DIR)/splice.log eco/1/route_splice.tcl
 
 $(ECO1_FINAL_DIR)/final.odb: $(ECO1_ROUTE_DIR)/finish.sha256
 	rm -f $@
-	$(ECO1_RUN) FINISH_START_DB=$(ECO1_ROUTE_DIR)/routed.odb -log $(ECO1_FINAL_DIR)/finish.log $(ROUTE_SCRIPTS)/finish.tcl
+	$(ECO1_RUN) FINISH_START_DB=$(ECO1_ROUTE_DIR)/routed.odb $(ECO1_OPENROAD) -log $(ECO1_FINAL_DIR)/finish.log \
+	  $(ROUTE_SCRIPTS)/finish.tcl
 
 .PHONY: eco1-patch eco1-route eco1 eco1-final
 eco1-patch: $(ECO1_ROUTE_DIR)/patched.odb
@@ -132,7 +134,7 @@ eco1: $(ECO1_FINAL_DIR)/final.odb
 
 # The final database, the routed picture and the feed points, as for 1.0
 eco1-final: $(ECO1_FINAL_DIR)/final.odb
-	$(ECO1_RUN) -log $(ECO1_FINAL_DIR)/power_sources.log $(ROUTE_SCRIPTS)/power_sources.tcl
+	$(ECO1_RUN) $(ECO1_OPENROAD) -log $(ECO1_FINAL_DIR)/power_sources.log $(ROUTE_SCRIPTS)/power_sources.tcl
 
 # CROSS CHECKS
 # Each bench mixes 1.0 and 1.1 and must fail. The check passes only when the
