@@ -4,10 +4,12 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 limit=9300000
 build=build/checks/full_frame
+rtl_dir=""
 while [ $# -gt 0 ]; do
   case "$1" in
     --limit) limit="$2"; shift 2 ;;
     --build) build="$2"; shift 2 ;;
+    --rtl) rtl_dir="$2"; shift 2 ;;
     *) echo "full_frame: unknown option $1" >&2; exit 2 ;;
   esac
 done
@@ -24,7 +26,12 @@ command -v verilator > /dev/null || { echo "full_frame: verilator not found" >&2
 
 # BUILD
 mkdir -p "$build"
-rtl=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+rtl=$(python3 -c "
+import json, os, sys
+files = json.load(open('design.json'))['files']
+folder = sys.argv[1]
+print(' '.join(os.path.join(folder, os.path.basename(f)) if folder else f for f in files))
+" "$rtl_dir")
 verilator --binary --timing -j 4 --timescale 1ns/1ps -O3 -CFLAGS -O2 \
   -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-ZERODLY -Wno-MODDUP \
   --top-module tb_full_frame --Mdir "$build/obj" -o sim \

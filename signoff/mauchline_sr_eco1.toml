@@ -57,6 +57,48 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan ports stand in the RTL with their outputs tied low; flops are swapped and chains stitched in layout"
 
+# FROZEN START
+# Release 1.0's final database. Only the patch's cells are new, and only the
+# gates that it leaves dead are removed: the old last gate of the coherence
+# bit, and the inverters and hold buffers of the three angle inputs, which
+# the new gates take from the registers' other output. The finish stage's
+# fillers are not judged by the frozen placement.
+[frozen]
+start = "build/flow/final/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]   # the changed nets' old and new wires stay on M1 to M5
+except = ["_83183_", "hold8142", "hold8161", "hold8139", "_53394_", "_53393_", "_82916_", "hold8141", "hold8160", "hold11260", "hold11287"]
+reason = "gates that the patch leaves without a load, swept by eco/1/patch.tcl"
+
+# GOALS OF THE ECO
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 40
+
+[[goal]]
+figure = "nets_rerouted"
+max = 200
+
+# HAND-OFF VIEWS
+# make eco1-views-commit copies 1.1's abstract and timing models from
+# build/eco1/views, where make eco1-views writes them from the ECO's final
+# database.
+[[rebuilt]]
+committed = "views/1.1/mauchline_sr.lef"
+built = "build/eco1/views/mauchline_sr.lef"
+
+[[rebuilt]]
+committed = "views/1.1/mauchline_sr_ss.lib"
+built = "build/eco1/views/mauchline_sr_ss.lib"
+
+[[rebuilt]]
+committed = "views/1.1/mauchline_sr_ff.lib"
+built = "build/eco1/views/mauchline_sr_ff.lib"
+
 # POWER
 # Feed points where the chip's M8 straps, 25 um apart for each rail, cross
 # the block's M7 straps. The lists are written by flow/scripts/power_sources.tcl

@@ -134,7 +134,47 @@ eco1: $(ECO1_FINAL_DIR)/final.odb
 
 # The final database, the routed picture and the feed points, as for 1.0
 eco1-final: $(ECO1_FINAL_DIR)/final.odb
+	$(ECO1_RUN) $(OPENROAD) -no_init -no_splash -threads 4 -gui $(ROUTE_SCRIPTS)/route_image.tcl
 	$(ECO1_RUN) $(ECO1_OPENROAD) -log $(ECO1_FINAL_DIR)/power_sources.log $(ROUTE_SCRIPTS)/power_sources.tcl
+
+# OWN CHECKS OF 1.1
+# 1.0's scripts, on the patched RTL, the resynthesised netlist or the ECO's
+# final database. The scan shift runs on the final netlist of the views.
+ECO1_CHECKS := $(abspath $(ECO1_BUILD))/checks
+ECO1_FINAL  := $(ECO1_FINAL_DIR)/final.odb
+
+.PHONY: eco1-scan-sim eco1-reset-sim eco1-utilization eco1-clock-final eco1-slvt-share eco1-kernel-latency \
+        eco1-exceptions-check eco1-full-frame eco1-views-commit
+
+eco1-scan-sim: eco1-views $(PLACE_DIR)/scan_stitch.odb
+	cd $(SYNTH_ROOT) && scripts/scan_sim.py --netlist $(ECO1_VIEWS_DIR)/mauchline_sr.v \
+	  --chains $(PLACE_DIR)/scan_stitch.chains --build $(ECO1_CHECKS)/scan_sim
+
+eco1-reset-sim: $(ECO1_SRC)/design.json
+	scripts/reset_sim.sh --rtl $(ECO1_SRC)/rtl --build $(ECO1_CHECKS)/reset_sim
+
+eco1-utilization: $(PLACE_DIR)/detail_place.odb $(ECO1_FINAL)
+	$(OWN_CHECK) UTILIZATION_FINAL=$(ECO1_FINAL) $(CHECK_RUN) scripts/utilization.tcl
+
+eco1-clock-final: $(ECO1_FINAL)
+	CLOCK_DB=$(ECO1_FINAL) CLOCK_SPEF=$(ECO1_FINAL_DIR)/final.spef $(MAKE) --no-print-directory clock-report
+
+eco1-slvt-share: $(ECO1_FINAL)
+	$(OWN_CHECK) SLVT_DESIGN=$(ECO1_FINAL) $(CHECK_RUN) scripts/slvt_share.tcl
+
+eco1-kernel-latency: $(ECO1_NETLIST)
+	$(OWN_CHECK) KERNEL_DESIGN=$(abspath $(ECO1_NETLIST)) $(CHECK_RUN) scripts/kernel_latency.tcl
+
+eco1-exceptions-check: $(ECO1_NETLIST)
+	$(OWN_CHECK) EXCEPTIONS_DESIGN=$(abspath $(ECO1_NETLIST)) $(CHECK_RUN) scripts/exceptions_check.tcl
+
+eco1-full-frame: $(ECO1_SRC)/design.json
+	scripts/full_frame.sh --rtl $(ECO1_SRC)/rtl --build $(ECO1_CHECKS)/full_frame
+
+# 1.1's abstract and timing models, committed beside 1.0's
+eco1-views-commit: eco1-views
+	@mkdir -p views/1.1
+	cp $(addprefix $(ECO1_VIEWS_DIR)/,mauchline_sr.lef mauchline_sr_ss.lib mauchline_sr_ff.lib) views/1.1/
 
 # CROSS CHECKS
 # Each bench mixes 1.0 and 1.1 and must fail. The check passes only when the

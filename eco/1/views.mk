@@ -2,8 +2,8 @@
 # Release 1.1's views are made by 1.0's rules and scripts from the ECO's final
 # database, each corner's model in a session of its own, into folders of
 # their own. 1.0's build and committed views are left as they are.
-ECO1_VIEWS_DB   ?= $(ECO1_BUILD)/final/final.odb
-ECO1_VIEWS_GDS  ?= $(ECO1_BUILD)/final/final.gds
+ECO1_VIEWS_DB   ?= $(ECO1_FINAL_DIR)/final.odb
+ECO1_VIEWS_GDS  ?= $(ECO1_FINAL_DIR)/final.gds
 ECO1_VIEWS_FLOW ?= $(abspath $(ECO1_BUILD))/flow
 ECO1_VIEWS_DIR  ?= $(abspath $(ECO1_BUILD))/views
 ECO1_VIEWS_MAKE  = $(MAKE) --no-print-directory FLOW_BUILD=$(ECO1_VIEWS_FLOW) VIEWS_DIR=$(ECO1_VIEWS_DIR) \
