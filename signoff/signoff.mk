@@ -57,8 +57,10 @@ signoff:
 	@set -- $(SIGNOFF_PARTS); \
 	while [ $$# -gt 0 ]; do \
 	  echo "signoff: $$1, log in $(SIGNOFF_OWN)/$$1.log"; \
+	  start=$$(date +%s); \
 	  $(MAKE) --no-print-directory $$1 > $(SIGNOFF_OWN)/$$1.log 2>&1; \
 	  echo $$? > $(SIGNOFF_OWN)/$$1.status; \
+	  echo "$$1 $$(( ($$(date +%s) - start) / 60 )) min" >> $(SIGNOFF_OWN)/times.txt; \
 	  shift 2; \
 	done
 	@$(MAKE) --no-print-directory signoff-summary

@@ -224,3 +224,9 @@ eco1-cross-bad: eco1-bench eco1-cross-rtl
 	! $(ECO1_VERDICT) build/signoff/eco1_cross_rtl $(ECO1_SRC)/tests/cases --changed $(ECO1_BUILD)/cross_bad_changed.hex \
 	  > $(ECO1_BUILD)/cross_bad_list.txt
 	grep -E "^CROSS CHECK FAIL: test=flat: pixel [0-9]+ differs, but its bucket is the same" $(ECO1_BUILD)/cross_bad_list.txt
+
+# STREAM PORT SLACK
+# The table of the integration notes, read on the ECO's final database
+.PHONY: eco1-port-slack
+eco1-port-slack: $(ECO1_FINAL)
+	$(OWN_CHECK) PORT_SLACK_DB=$(ECO1_FINAL) PORT_SLACK_SPEF=$(ECO1_FINAL_DIR)/final.spef $(CHECK_RUN) scripts/port_slack.tcl
