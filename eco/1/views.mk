@@ -6,7 +6,7 @@ ECO1_VIEWS_DB   ?= $(ECO1_FINAL_DIR)/final.odb
 ECO1_VIEWS_GDS  ?= $(ECO1_FINAL_DIR)/final.gds
 ECO1_VIEWS_FLOW ?= $(abspath $(ECO1_BUILD))/flow
 ECO1_VIEWS_DIR  ?= $(abspath $(ECO1_BUILD))/views
-ECO1_VIEWS_MAKE  = $(MAKE) --no-print-directory FLOW_BUILD=$(ECO1_VIEWS_FLOW) VIEWS_DIR=$(ECO1_VIEWS_DIR) \
+ECO1_VIEWS_MAKE  = $(MAKE) --no-print-directory -o $(abspath $(ECO1_VIEWS_DB)) FLOW_BUILD=$(ECO1_VIEWS_FLOW) VIEWS_DIR=$(ECO1_VIEWS_DIR) \
                    VIEWS_DB=$(abspath $(ECO1_VIEWS_DB)) VIEWS_GDS=$(abspath $(ECO1_VIEWS_GDS))
 
 .PHONY: eco1-views eco1-views-check output-timing output-timing-bad
