@@ -94,8 +94,7 @@ ECO1_RUN        = cd $(SYNTH_ROOT) && PLACE_DIR=$(PLACE_DIR) CTS_DIR=$(ECO1_ROUT
 ECO1_OPENROAD   = $(OPENROAD) -no_init -no_splash -threads $(ECO1_THREADS) -exit
 
 eco1_patch_inputs   = $(finish_output) $(FINAL_DIR)/final.spef $(ECO1_PATCH) $(ROUTE_SDC) eco/1/patch.tcl
-eco1_scratch_inputs = $(ECO1_ROUTE_DIR)/patched.odb eco/1/route_scratch.tcl
-eco1_splice_inputs  = $(ECO1_ROUTE_DIR)/scratch_routed.def eco/1/route_splice.tcl
+eco1_route_inputs   = $(ECO1_ROUTE_DIR)/patched.odb eco/1/route_scratch.tcl eco/1/route_splice.tcl
 eco1_finish_inputs  = $(ECO1_ROUTE_DIR)/routed.odb $(ROUTE_SDC) $(ROUTE_SCRIPTS)/finish.tcl $(ROUTE_SCRIPTS)/stream_gds.py
 
 # The finish stage writes 1.0's extraction beside its database.
@@ -107,20 +106,26 @@ $(ECO1_ROUTE_DIR)/$(1).sha256: eco1-inputs $$(eco1_$(1)_inputs)
 	@sha256sum $$(eco1_$(1)_inputs) $(ECO1_SCRIPTS) > $$@.new
 	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
 endef
-$(foreach stage,patch scratch splice finish,$(eval $(call eco1_stamp,$(stage))))
+$(foreach stage,patch route finish,$(eval $(call eco1_stamp,$(stage))))
 
 $(ECO1_ROUTE_DIR)/patched.odb: $(ECO1_ROUTE_DIR)/patch.sha256
 	rm -f $@
 	$(ECO1_RUN) ECO1_START=$(finish_output) ECO1_START_SPEF=$(FINAL_DIR)/final.spef ECO1_PATCH=$(ECO1_PATCH) \
 	  $(ECO1_OPENROAD) -log $(ECO1_ROUTE_DIR)/patch.log eco/1/patch.tcl
 
-$(ECO1_ROUTE_DIR)/scratch_routed.def: $(ECO1_ROUTE_DIR)/scratch.sha256
-	rm -f $@
-	$(ECO1_RUN) $(ECO1_OPENROAD) -log $(ECO1_ROUTE_DIR)/scratch.log eco/1/route_scratch.tcl
-
-$(ECO1_ROUTE_DIR)/routed.odb: $(ECO1_ROUTE_DIR)/splice.sha256
-	rm -f $@
-	$(ECO1_RUN) $(ECO1_OPENROAD) -log $(ECO1_ROUTE_DIR)/splice.log eco/1/route_splice.tcl
+# A round routes in the scratch session, splices and checks. A router marker
+# on a changed net becomes a keep-out of the next round (status 3).
+$(ECO1_ROUTE_DIR)/routed.odb: $(ECO1_ROUTE_DIR)/route.sha256
+	rm -f $@ $(ECO1_ROUTE_DIR)/keepouts.txt
+	for round in 1 2 3; do \
+	  $(ECO1_RUN) $(ECO1_OPENROAD) -log $(ECO1_ROUTE_DIR)/scratch_$$round.log eco/1/route_scratch.tcl || exit 1; \
+	  $(ECO1_RUN) $(ECO1_OPENROAD) -log $(ECO1_ROUTE_DIR)/splice_$$round.log eco/1/route_splice.tcl; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ]; then exit 0; fi; \
+	  if [ $$status -ne 3 ]; then exit 1; fi; \
+	done; \
+	echo "eco1: router markers on changed nets after three rounds" >&2; \
+	exit 1
 
 $(ECO1_FINAL_DIR)/final.odb: $(ECO1_ROUTE_DIR)/finish.sha256
 	rm -f $@

@@ -42,6 +42,9 @@ dict for {name flag} $changed {
 lassign $region x0 y0 x1 y1
 set region [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
 puts [format "eco: patch region %.1f %.1f %.1f %.1f um" {*}[lmap value $region {expr {$value / double([$block getDbUnitsPerMicron])}}]]
+set output [open $eco_dir/region.txt w]
+puts $output $region
+close $output
 
 # HELD NETS
 # Every other net is made special, so that the router neither moves nor
@@ -74,8 +77,60 @@ proc list_overlaps {box region} {
   lassign $region x0 y0 x1 y1
   expr {$a1 >= $x0 && $a0 <= $x1 && $b1 >= $y0 && $b0 <= $y1}
 }
+# The path iterator leaves out the router's patches (RECT), so they are
+# read from the DEF, each at its offset from the point before it.
+proc wire_patches {def_text} {
+  set patches {}
+  set start [string first "\nNETS " $def_text]
+  set end [string first "\nEND NETS" $def_text]
+  foreach entry [split [string range $def_text $start $end] ";"] {
+    if {[string first " RECT " $entry] < 0 || ![regexp {^\s*-\s+(\S+)} $entry -> name]} continue
+    set tokens [regexp -all -inline {\S+} $entry]
+    set layer {}
+    set x 0
+    set y 0
+    for {set index 0} {$index < [llength $tokens]} {incr index} {
+      set token [lindex $tokens $index]
+      if {$token in {ROUTED NEW FIXED COVER}} {
+        set layer [lindex $tokens [incr index]]
+      } elseif {$token eq "(" && $layer ne {}} {
+        set value [lindex $tokens [expr {$index + 1}]]
+        if {$value ne "*"} {
+          set x $value
+        }
+        set value [lindex $tokens [expr {$index + 2}]]
+        if {$value ne "*"} {
+          set y $value
+        }
+        while {[lindex $tokens $index] ne ")"} {
+          incr index
+        }
+      } elseif {$token eq "RECT"} {
+        lassign [lrange $tokens [expr {$index + 2}] [expr {$index + 5}]] x0 y0 x1 y1
+        if {$layer eq "VIA"} {
+          utl::error FLW 815 "a patch of $name follows a via"
+        }
+        dict lappend patches [string map {\\ {}} $name] [list $layer [expr {$x + $x0}] [expr {$y + $y0}] \
+                                                                  [expr {$x + $x1}] [expr {$y + $y1}]]
+        incr index 6
+      } elseif {[string match VIA* $token] || [string match *via* $token]} {
+        set layer VIA
+      }
+    }
+  }
+  return $patches
+}
+set input [open $eco_dir/patched.def]
+set patches [wire_patches [read $input]]
+close $input
+if {[$block getDbUnitsPerMicron] != 1000} {
+  utl::error FLW 816 "the patches are read in DEF units of 1000 a micron"
+}
+puts "eco: [dict size $patches] nets with router patches in the patched DEF"
+
 set held 0
 set shapes 0
+set patched 0
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
 foreach net [$block getNets] {
@@ -117,12 +172,46 @@ foreach net [$block getNets] {
           incr shapes
         }
       }
+      if {[dict exists $patches [string map {\\ {}} [$net getName]]]} {
+        foreach patch [dict get $patches [string map {\\ {}} [$net getName]]] {
+          lassign $patch layer_name x0 y0 x1 y1
+          set box [list [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] [expr {max($x0, $x1)}] [expr {max($y0, $y1)}]]
+          if {![list_overlaps $box $region]} continue
+          if {$special eq {}} {
+            set special [odb::dbSWire_create $net ROUTED]
+            incr held
+          }
+          odb::dbSBox_create $special [[[ord::get_db] getTech] findLayer $layer_name] {*}$box NONE
+          incr shapes
+          incr patched
+        }
+      }
     }
     odb::dbWire_destroy $wire
   }
   $net setSpecial
 }
-puts "eco: $held nets held as $shapes special shapes in the region"
+puts "eco: $held nets held as $shapes special shapes in the region, $patched of them router patches"
+
+# KEEP-OUTS
+# Where an earlier round's spliced routes broke a rule against a held net,
+# which the router does not check against special shapes, the marker's box
+# becomes a routing obstruction on its layer.
+set keepouts 0
+if {[file exists $eco_dir/keepouts.txt]} {
+  set input [open $eco_dir/keepouts.txt]
+  foreach line [split [string trim [read $input]] \n] {
+    lassign $line layer_name x0 y0 x1 y1
+    set layer [[[ord::get_db] getTech] findLayer $layer_name]
+    if {$layer eq "NULL"} {
+      utl::error FLW 817 "keep-out on unknown layer $layer_name"
+    }
+    odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1
+    incr keepouts
+  }
+  close $input
+}
+puts "eco: $keepouts keep-outs from earlier rounds"
 
 # ROUTE
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer

@@ -136,5 +136,53 @@ foreach net [$block getNets] {
 if {$open_nets > 0} {
   utl::error FLW 830 "$open_nets nets without wires"
 }
+# CHECK
+# The router's own check over the patch region. A marker that names a
+# changed net sends its box, grown by 50 nm, back to the scratch session as
+# a keep-out, and this round ends with status 3. Markers on nets that the
+# ECO left alone are not judged here.
+set input [open $eco_dir/region.txt]
+set region [string trim [read $input]]
+close $input
+set_thread_count $::env(ECO1_THREADS)
+drt::check_drc -box $region -output_file $eco_dir/splice_drc.rpt -marker_name eco1
+set changed_names {}
+foreach name $changed {
+  dict set changed_names [string map {\\ {}} $name] 1
+}
+set grow 0.05   ;# um
+set keepouts {}
+set others 0
+set input [open $eco_dir/splice_drc.rpt]
+set report [read $input]
+close $input
+set markers [regexp -all -inline {srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $report]
+if {[llength $markers] / 7 != [regexp -all {violation type:} $report]} {
+  utl::error FLW 833 "unread lines in $eco_dir/splice_drc.rpt"
+}
+set dbu [$block getDbUnitsPerMicron]
+foreach {all sources x0 y0 x1 y1 layer} $markers {
+  set named 0
+  foreach source [regexp -all -inline {net:\S+} $sources] {
+    if {[dict exists $changed_names [string map {\\ {}} [string range $source 4 end]]]} {
+      set named 1
+    }
+  }
+  if {!$named} {
+    incr others
+    continue
+  }
+  lappend keepouts [list $layer [expr {round(($x0 - $grow) * $dbu)}] [expr {round(($y0 - $grow) * $dbu)}] \
+                           [expr {round(($x1 + $grow) * $dbu)}] [expr {round(($y1 + $grow) * $dbu)}]]
+  puts "eco: marker on a changed net: [string trim $sources] at $x0 $y0 on $layer"
+}
+puts "eco: [llength $keepouts] markers on changed nets, $others on other nets"
+if {$keepouts ne {}} {
+  set output [open $eco_dir/keepouts.txt a]
+  puts $output [join $keepouts \n]
+  close $output
+  exit 3
+}
+
 write_db $eco_dir/routed.odb
 puts "saved $eco_dir/routed.odb"
