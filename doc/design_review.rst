@@ -193,3 +193,90 @@ Minor points
    * - A width above 1920 needs 2,049 words in a 2,048-word macro.
      - The frame size changes only while idle and is range-checked.
      - bench run ``registers`` (``size_error``)
+
+ECO 1 (release 1.1)
+-------------------
+
+ECO 1 was first planned to clear the coherence bit of every window at
+strength level 0, as an ECO on release 1.0's routed database with placement,
+pins and clock tree frozen, at most 20 cells added and 200 nets rerouted. A
+reviewer who had no part in it read that plan against the requirements, the
+specification as built and the closure record. All five findings were
+adopted, and the design specification (ECO 1) gives the change as built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - At reset settings a noisy flat window with ``T = 100``, ``a = -20``,
+       ``b = 40`` has strength 0 and angle 2, and release 1.0 reads bucket
+       17. The first plan sent it to bucket 16, an entry that release 1.0
+       never reads while ``S1 <= 256``, since any negative ``a`` or ``b``
+       then makes the window coherent. A flat window still chose among the
+       angles, and at angles 2 to 7 it reached an entry with no trained
+       kernel.
+     - serious
+     - Every window at strength level 0 takes bucket 0 of its phase (angle
+       0, incoherent), one flat kernel a phase. A kernel table is trained
+       for the buckets of release 1.1.
+     - bench run ``flat``, frame 1, the E1 window at grid (6, 32), with
+       buckets 0, 16 and 17 giving three different pixels
+   * - E2
+     - The routing targets rested on an incremental route that had never
+       finished on this block. Release 1.0's ECO stage removes every wire,
+       and the incremental trials crashed, were stopped or were killed at
+       20 GB. Routed that way, the ECO reroutes every net against a goal
+       of 200.
+     - serious
+     - Only the changed nets are routed, in a scratch session with every
+       other net held as special shapes inside the patch region, and the
+       routes are spliced into the patched database. A full reroute would
+       be a listed miss, not the method.
+     - the ECO's route on a copy of release 1.0's final database (run
+       record, ECO 1)
+   * - E3
+     - The stated reason did not match the rule. The rule acts on ``S1``,
+       while release 1.0's ``Tq = 0`` effect sits at ``T < 128``. With
+       ``S1 = 100`` a window at ``T = 110`` keeps ``Tq = 0`` and stays
+       coherent, and with ``S1 = 256`` a clean edge at ``T = 201`` is made
+       flat.
+     - minor
+     - The rule is stated as what it is, flat meaning ``T`` below ``S1``.
+       The specification says that the ``Tq = 0`` effect is removed only
+       while ``S1 >= 128`` (reset value 256), and that with ``S1 = 0``
+       release 1.1 buckets exactly as release 1.0. Both cases are then as
+       specified.
+     - bench run ``flat``: frame 0 (``S1 = 0``, equal to release 1.0), the
+       edge at grid (9, 52) of frame 1 and the window at grid (7, 40) of
+       frame 2
+   * - E4
+     - Release 1.0's final database is filled, so a new cell displaces
+       fillers. A removed filler fails the frozen placement, and the refill
+       adds instances to ``cells_added``.
+     - serious
+     - Only the fillers under the new cells are removed. signoff 1.6d
+       leaves fillers out of the frozen placement and of its cell figures,
+       so ``except`` lists the swept gates alone (a first trial that listed
+       the fillers failed on names that match no change). The goal of at
+       most 40 cells added is met with the fillers counted by hand.
+     - the frozen check of the ECO's sign-off configuration:
+       ``cells_added`` 13, ``cells_moved`` 0, ``cells_removed`` 11, and 26
+       added with the 13 new fillers (run record, ECO 1)
+   * - E5
+     - signoff-5 took 328 minutes. The ECO's finish, views, sign-off and own
+       checks would add about 66, and a full reroute about 109, so one
+       ``make signoff`` with release 1.0's sign-off and the ECO's on top
+       would pass 480 minutes.
+     - minor
+     - ``make signoff`` builds release 1.0 to its final database, the
+       frozen start, applies the ECO and signs off the ECO's result, which
+       is what ships. Release 1.0's own sign-off is left to
+       ``make signoff-1.0``.
+     - ``make signoff`` from an empty build, timed per stage
+       (@@eco_run@@, @@eco_signoff_minutes@@ minutes)

@@ -23,8 +23,7 @@ signoff-5 the GDS is 190 MB, the LEF 22 kB, each Liberty model 102 kB, the
 netlists 6.1 MB and 47 MB, and each SPEF 86 MB. signoff-5 rebuilt every
 stage from an empty build and came to the same figures as signoff-4:
 the LEF and both Liberty models are byte-identical to signoff-4's, and so
-are the sign-off figures. Figures below that name signoff-4 were read on
-that run's database and were not read again.
+are the sign-off figures.
 
 .. list-table::
    :header-rows: 1
@@ -72,12 +71,93 @@ Points that the models do not carry:
 - No derate and no uncertainty. The chip applies its own on-chip variation
   to the block's arcs.
 - One clock-to-output arc for each output, from the latest path. The
-  earliest edge at an output comes up to 32.8 ps sooner at SS and 21.2 ps at
-  FF (``out_data``, measured on signoff-2's database), so a hold check
-  at the top against the block's outputs is optimistic by that much.
+  earliest edge at an output comes sooner, by the differences in the table
+  of earliest clock-to-output below, so a hold check at the top against the
+  block's outputs is optimistic by that much.
 - The setup arcs of the reset and scan pins come from their
   ``set_max_delay`` bounds. The chip must constrain those pins as the
   block's SDC does.
+
+Release 1.1
+-----------
+
+Release 1.1 is ECO 1, made on release 1.0's routed database. A window at
+strength level 0 now takes bucket 0 of its phase (design specification,
+ECO 1). For the chip this means:
+
+- Nothing changes at the ports, pins, LEF abstract or clocks. The ECO's
+  sign-off holds ports, pins, pin order, outline, placement and clock tree
+  to release 1.0's final database of signoff-5, and no cell of release 1.0
+  moves.
+- Software must load a kernel table trained for the buckets of release 1.1.
+  A table of release 1.0 still loads and runs, but its strength-0 entries
+  other than bucket 0 are not read (interface notes, Kernel entries). With
+  ``STRENGTH_1`` at 0 the block buckets exactly as release 1.0.
+- ``make eco1-views`` builds the views of release 1.1 from the ECO's final
+  database by release 1.0's rules, into ``build/eco1/views``. Its LEF and
+  both Liberty models are committed under ``views/1.1/``, and release 1.0's
+  stay in ``views/``.
+
+Earliest clock-to-output
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The Liberty models of both releases give each output the clock-to-output
+arc of its latest path. OpenSTA's ``write_timing_model`` fixes the max
+analysis and cannot write the earliest arc, so ``make output-timing``
+measures the earliest and the latest path at every output, in each corner's
+own session, and tabulates the largest difference of each port.
+``make eco1-views`` runs it on the ECO's final database. The gap is in the
+clock tree to the port registers, because the early analysis takes each
+load pin's capacitance at the low end of its Liberty range. Release 1.0's
+figures were measured on signoff-5's database with ``make output-timing``.
+
+.. list-table:: Earliest clock-to-output, ahead of the model's arc (ps)
+   :header-rows: 1
+
+   * - output
+     - 1.0, SS
+     - 1.0, FF
+     - 1.1, SS
+     - 1.1, FF
+   * - ``in_ready``
+     - 27.4
+     - 16.3
+     - 27.4
+     - 16.3
+   * - ``out_eol``
+     - 31.6
+     - 18.7
+     - 31.6
+     - 18.7
+   * - ``out_sof``
+     - 31.3
+     - 18.5
+     - 31.3
+     - 18.5
+   * - ``out_valid``
+     - 32.5
+     - 18.6
+     - 32.5
+     - 18.6
+   * - ``out_data``
+     - 32.3
+     - 19.0
+     - 32.3
+     - 19.0
+   * - ``cfg_ack``
+     - 10.5
+     - 5.2
+     - 10.5
+     - 5.2
+   * - ``cfg_rdata``
+     - 13.8
+     - 6.6
+     - 13.8
+     - 6.6
+
+The figures of release 1.1 were measured on eco1-dev's final database by
+``make eco1-views`` and equal release 1.0's. A hold check at the top must
+take the model's arc less these differences.
 
 Pins
 ----
@@ -172,7 +252,12 @@ the block's SDC sets them with ``at_mean_arrival``.
 Every port is timed with a ``BUFx4_ASAP7_75t_L`` driver and a 10 fF load,
 and every port has a buffer of its own inside the block.
 
-.. list-table:: Stream port slack on signoff-4's final database, functional constraints, finish stage's extraction
+``make eco1-port-slack`` (``scripts/port_slack.tcl``) reads the table below
+on the ECO's final database. The ECO left every stream port path as it was.
+On signoff-5's database the same script reads signoff-4's FF figures
+exactly and its SS figures within 0.8 ps.
+
+.. list-table:: Stream port slack of release 1.1 (eco1-dev's final database), functional constraints, finish stage's extraction
    :header-rows: 1
 
    * - path
@@ -181,28 +266,28 @@ and every port has a buffer of its own inside the block.
      - setup FF
      - hold FF
    * - east outputs (``out_*``)
-     - +272.4 ps
-     - +128.0 ps
+     - +271.6 ps
+     - +127.4 ps
      - +376.8 ps
      - +64.3 ps
    * - ``out_ready`` in
-     - +56.0 ps
-     - +62.3 ps
+     - +56.8 ps
+     - +63.0 ps
      - +219.3 ps
      - +16.5 ps
    * - west inputs (``in_*``)
-     - +63.0 ps
-     - +68.5 ps
+     - +63.7 ps
+     - +69.2 ps
      - +239.6 ps
      - +15.8 ps
    * - ``in_ready`` out
-     - +209.4 ps
-     - +197.1 ps
+     - +208.6 ps
+     - +196.4 ps
      - +325.4 ps
      - +91.6 ps
 
-The closest east path is ``out_ready`` into the output port's clock-gate
-enable, 56.0 ps at SS.
+The closest east path is ``out_ready`` into the output port's clock-gate enable (``u_out_port.u_gate_head``), +56.8 ps at
+SS.
 
 Resets
 ------

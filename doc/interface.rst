@@ -358,6 +358,22 @@ come in any order and may be written again before word 7.
 
 A full load of 256 entries is 2,048 writes.
 
+Kernel entries
+~~~~~~~~~~~~~~
+
+Each output pixel reads entry ``64 * phase + bucket``, with the phase and
+bucket of the design specification (Arithmetic). In release 1.1 (ECO 1) a
+window at strength level 0, with ``T`` below every strength threshold, takes
+bucket 0 of its phase. Every other window takes
+``8 * angle + 2 * strength + coherence``, as in release 1.0.
+
+A kernel table must be trained for the buckets of release 1.1. A table
+trained for release 1.0 still loads and runs, but release 1.1 does not read
+its strength-0 entries other than bucket 0 (buckets ``8 * angle`` and
+``8 * angle + 1`` of each phase, bucket 0 aside). With ``STRENGTH_1`` at 0
+every window reaches strength 1, and release 1.1 buckets exactly as
+release 1.0.
+
 Where requests meet
 -------------------
 

@@ -270,3 +270,49 @@ means the step was not reached or not measured.
      - 0
      - SIGNOFF PASS, 30 passed, lock included
      - closure on the frozen outline
+   * - ``eco1-trial``
+     - 73de462 (scripts run by hand), on a copy of signoff-5's final
+       database
+     - ECO 1: netlist patch, placement, hold buffers, scratch route,
+       splice, finish
+     - patched inputs +190.0 (coherence) and +569.0 (angles), placement
+       parasitics
+     - 0
+     - patched inputs +11.9 to +18.4 at FF after 7 hold buffers
+     - not run
+     - 0 router violations in the scratch session
+     - 13 cells added, 11 swept, 25 fillers removed, 13 placed; frozen
+       check: 13 added, 0 moved, 32 nets rerouted; equiv PASS
+     - ECO 1
+   * - ``eco1-trial-2``
+     - as eco1-trial, router patches of the held nets read from the DEF
+     - scratch route, splice, finish, sign-off routing check
+     - not run
+     - not run
+     - not run
+     - not run
+     - the same corner-spacing marker on M3 (``_02699_``, ``net6374``)
+     - not run
+     - ECO 1
+   * - ``eco1-dev-1``
+     - 71aa5dd, signoff-5's checkout, 1.0 stages reused
+     - ``make eco1``, ``make signoff`` (release 1.1)
+     - as signoff-5
+     - 0
+     - as signoff-5
+     - 0
+     - 1 sign-off routing marker (corner spacing, M3), 0 DRC
+     - SIGNOFF FAIL, 29 passed, routing failed
+     - ECO 1
+   * - ``eco1-dev-2``
+     - f87dc3b, signoff-5's checkout, 1.0 stages reused
+     - ``make eco1`` (two route rounds), ``make signoff
+       SIGNOFF_ARGS=--record``
+     - sign-off setup func SS +8.6, shift SS +645.2
+     - 0
+     - sign-off +2.7 at FF, +7.1 at TT, +13.7 at SS, both modes
+     - 0
+     - 0 router violations, 0 sign-off DRC
+     - 46,070 resynthesized, 53,690 placed; 13 added, 11 removed, 0 moved,
+       32 nets rerouted; SIGNOFF PASS (30 passed), SIGNOFF RUN PASS
+     - ECO 1
