@@ -23,11 +23,15 @@ import tempfile
 SEQUENTIAL = re.compile(r"^(DFF|SDF|ICG|DHL|DLL|fakeram)")
 
 
-def liberty_outputs(patterns):
+def read_liberty(patterns):
+    """Output pins by cell, and output functions as Python expressions over
+    a dict v, by cell and pin."""
     outputs = {}
+    functions = {}
     cell_pattern = re.compile(r"^\s*cell\s*\(\s*\"?([\w]+)\"?\s*\)")
     pin_pattern = re.compile(r"^\s*(?:pin|bus)\s*\(\s*\"?([\w\[\]]+)\"?\s*\)")
     direction_pattern = re.compile(r"^\s*direction\s*:\s*(\w+)")
+    function_pattern = re.compile(r"^\s*function\s*:\s*\"(.*)\"")
     for pattern in patterns:
         for path in sorted(glob.glob(pattern)):
             opener = gzip.open if path.endswith(".gz") else open
@@ -43,10 +47,16 @@ def liberty_outputs(patterns):
                     if match:
                         pin = match.group(1)
                         continue
+                    if not (cell and pin):
+                        continue
                     match = direction_pattern.match(line)
-                    if match and cell and pin and match.group(1) == "output":
+                    if match and match.group(1) == "output":
                         outputs[cell].add(pin)
-    return outputs
+                    match = function_pattern.match(line)
+                    if match:
+                        text = re.sub(r"([A-Za-z_]\w*)", r"v['\1']", match.group(1))
+                        functions[(cell, pin)] = text.replace("!", "~").replace("*", "&").replace("+", "|")
+    return outputs, functions
 
 
 def read_netlist(path):
@@ -81,35 +91,6 @@ def read_netlist(path):
                 pins[pin] = net.strip().lstrip("\\")
         cells[name.lstrip("\\")] = (master, pins)
     return cells, ports
-
-
-def liberty_functions(patterns):
-    """Output functions as Python expressions over a dict v, by cell and pin."""
-    functions = {}
-    cell_pattern = re.compile(r"^\s*cell\s*\(\s*\"?([\w]+)\"?\s*\)")
-    pin_pattern = re.compile(r"^\s*(?:pin|bus)\s*\(\s*\"?([\w\[\]]+)\"?\s*\)")
-    function_pattern = re.compile(r"^\s*function\s*:\s*\"(.*)\"")
-    for pattern in patterns:
-        for path in sorted(glob.glob(pattern)):
-            opener = gzip.open if path.endswith(".gz") else open
-            cell = pin = None
-            with opener(path, "rt") as handle:
-                for line in handle:
-                    match = cell_pattern.match(line)
-                    if match:
-                        cell, pin = match.group(1), None
-                        continue
-                    match = pin_pattern.match(line)
-                    if match:
-                        pin = match.group(1)
-                        continue
-                    match = function_pattern.match(line)
-                    if match and cell and pin:
-                        text = match.group(1)
-                        text = re.sub(r"([A-Za-z_]\w*)", r"v['\1']", text)
-                        text = text.replace("!", "~").replace("*", "&").replace("+", "|")
-                        functions[(cell, pin)] = text
-    return functions
 
 
 class Simulation:
@@ -250,8 +231,7 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    outputs = liberty_outputs(args.liberty)
-    functions = liberty_functions(args.liberty)
+    outputs, functions = read_liberty(args.liberty)
     old_cells, old_ports = read_netlist(args.old)
     new_cells, new_ports = read_netlist(args.new)
     if old_ports != new_ports:
