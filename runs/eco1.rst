@@ -87,7 +87,12 @@ reached the flow's 10 ps margin::
 
 The patch added 13 cells (six gates and seven hold buffers), removed 25
 fillers and the eleven swept gates, and left 21 nets to route. The new
-cells stand within 3.4 um of the registers' centre.
+cells stand within 3.4 um of the registers' centre. The picture, written by
+``make eco1-image`` from eco1-dev-2's final database, shows them in green
+and the changed nets in yellow, over 14 x 12 um beside the bucket registers.
+
+.. image:: ../doc/images/eco1_patch.png
+   :width: 480
 
 Route of the changed nets
 -------------------------
@@ -276,7 +281,16 @@ too. Placed cells rose from 53,688 to 53,690 and SLVT cells from 10,131 to
 10,132. The output timing table and the stream port slack table of the
 integration notes were read on this run's database.
 
-@@RELEASE@@
+Release runs
+------------
+
+``release-1.1-dev`` ran ``signoff run signoff/mauchline_sr_eco1.toml
+--release -j 7`` on eco1-dev-2's build at ff20c85, in 40 minutes::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS mauchline_sr_eco1: 31 passed; not applicable: antenna, levels, faults
+
+@@SIGNOFF6@@
 
 Function
 --------

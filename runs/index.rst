@@ -316,3 +316,13 @@ means the step was not reached or not measured.
      - 46,070 resynthesized, 53,690 placed; 13 added, 11 removed, 0 moved,
        32 nets rerouted; SIGNOFF PASS (30 passed), SIGNOFF RUN PASS
      - ECO 1
+   * - ``release-1.1-dev``
+     - ff20c85, eco1-dev-2's build
+     - ``signoff run --release``
+     - as eco1-dev-2
+     - 0
+     - as eco1-dev-2
+     - 0
+     - 0
+     - SIGNOFF PASS, 31 passed, lock, rebuilt views and record included
+     - ECO 1

@@ -235,3 +235,8 @@ eco1-cross-bad: eco1-bench eco1-cross-rtl
 .PHONY: eco1-port-slack
 eco1-port-slack: $(ECO1_FINAL)
 	$(OWN_CHECK) PORT_SLACK_DB=$(ECO1_FINAL) PORT_SLACK_SPEF=$(ECO1_FINAL_DIR)/final.spef $(CHECK_RUN) scripts/port_slack.tcl
+
+# PICTURE OF THE PATCH
+.PHONY: eco1-image
+eco1-image: $(ECO1_FINAL)
+	$(ECO1_RUN) $(OPENROAD) -no_init -no_splash -threads 4 -gui eco/1/patch_image.tcl
