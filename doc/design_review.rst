@@ -279,4 +279,4 @@ adopted, and the design specification (ECO 1) gives the change as built.
        is what ships. Release 1.0's own sign-off is left to
        ``make signoff-1.0``.
      - ``make signoff`` from an empty build, timed per stage
-       (@@eco_run@@, @@eco_signoff_minutes@@ minutes)
+       (signoff-6, 290 minutes)

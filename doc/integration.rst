@@ -96,7 +96,11 @@ ECO 1). For the chip this means:
 - ``make eco1-views`` builds the views of release 1.1 from the ECO's final
   database by release 1.0's rules, into ``build/eco1/views``. Its LEF and
   both Liberty models are committed under ``views/1.1/``, and release 1.0's
-  stay in ``views/``.
+  stay in ``views/``. The LEF of release 1.1 is byte-identical to release
+  1.0's, and the timing models differ by at most a few thousandths of a
+  picosecond in some input arcs. The sizes are release 1.0's to within
+  0.1% (signoff-6: GDS 190,365,880 bytes, netlists 6,069,064 and
+  47,379,859, each SPEF 86,138,454 bytes).
 
 Earliest clock-to-output
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -155,7 +159,7 @@ figures were measured on signoff-5's database with ``make output-timing``.
      - 13.8
      - 6.6
 
-The figures of release 1.1 were measured on eco1-dev's final database by
+The figures of release 1.1 were measured on eco1-dev-2's final database by
 ``make eco1-views`` and equal release 1.0's. A hold check at the top must
 take the model's arc less these differences.
 
@@ -257,7 +261,7 @@ on the ECO's final database. The ECO left every stream port path as it was.
 On signoff-5's database the same script reads signoff-4's FF figures
 exactly and its SS figures within 0.8 ps.
 
-.. list-table:: Stream port slack of release 1.1 (eco1-dev's final database), functional constraints, finish stage's extraction
+.. list-table:: Stream port slack of release 1.1 (eco1-dev-2's final database), functional constraints, finish stage's extraction
    :header-rows: 1
 
    * - path

@@ -290,7 +290,96 @@ Release runs
     PASS  record       16 of 16 items passed, 0 s
     SIGNOFF PASS mauchline_sr_eco1: 31 passed; not applicable: antenna, levels, faults
 
-@@SIGNOFF6@@
+``signoff-6`` is the verdict from an empty build. A fresh clone of
+03da712 with an empty build ran ``make final NUM_CORES=8``, which built
+release 1.0's final database (release 1.0's flow is the same at a4578cc).
+The clone was then brought to a4578cc and ran ``make signoff NUM_CORES=8
+SIGNOFF_ARGS=--record``, which found release 1.0's stages up to date and ran
+the ECO, the views, sign-off and the own checks::
+
+    signoff-full      PASS    mauchline_sr_eco1: 30 passed; not applicable: antenna, levels, faults, record
+    eco1-scan-sim     PASS    PASS
+    eco1-reset-sim    PASS    PASS
+    eco1-utilization  PASS    placed 53.08% final 54.88%, target 53% +-1.5 on the placed design
+    eco1-clock-final  PASS    clk_pix.insertion 315.8 ps limit 350.0 PASS clk_pix.skew 40.1 ps limit 80.0 PASS REPORT PASS
+    eco1-slvt-share   PASS    18.87% (10132 of 53690 cells), limit 28.0%
+    eco1-kernel-latency PASS    9 edges from u_hash.kernel_addr to u_out_port.out_data, limit 10
+    eco1-exceptions-check PASS    func 18338 paths from 747 starts, none covered; shift 18323 paths from 747 starts, none covered
+    eco1-full-frame   PASS    full_frame_cycles 8307883 FULL FRAME PASS
+    eco1-views-check  PASS    PASS
+    SIGNOFF RUN PASS
+
+``runs/signoff.csv`` as ``--record`` wrote it is the committed one. The
+final DEFs of release 1.0 and of the ECO equal eco1-dev-2's byte for byte,
+the patch, the swept gates and the route's keep-out are the same, and the
+LEF and both Liberty models equal the committed ``views/1.1/``. Every
+figure above is therefore signoff-6's as well.
+
+.. list-table:: Stage times of signoff-6, 8 threads (router stages), 4 (the others)
+   :header-rows: 1
+
+   * - stage
+     - minutes
+   * - synthesis
+     - 2.5
+   * - floorplan to scan stitching
+     - 7.8
+   * - clock tree, repair, clock routing
+     - 18.1
+   * - global route
+     - 12.3
+   * - detailed route
+     - 86.5
+   * - release 1.0's ECO stage (full reroute)
+     - 87.6
+   * - finish, picture and feed points
+     - 3.6
+   * - release 1.0 to its final database
+     - 220
+   * - resynthesis of the patched RTL
+     - 2.9
+   * - netlist patch
+     - 0.4
+   * - patch stage
+     - 2.1
+   * - route, two rounds
+     - 9.4
+   * - finish of the ECO
+     - 2.7
+   * - ECO part of ``make signoff`` (copy, resynthesis, patch, route,
+       finish, picture, feed points)
+     - 18
+   * - views
+     - 8
+   * - sign-off
+     - 32
+   * - own checks
+     - 11
+   * - ``make signoff`` after release 1.0's stages
+     - 70
+   * - whole build
+     - 290
+
+The ECO's own stages took 18 minutes. Release 1.0's ECO stage, which
+routes the whole block again, is most of release 1.0's build, and
+``make signoff`` stays within a session because release 1.0's own
+sign-off is left to ``make signoff-1.0``.
+
+@@RELEASE11@@
+
+What is open
+------------
+
+- Attempt (a), the router on the patched database with only the changed
+  nets unrouted and the machine to itself, was not run.
+- The route stage judges only router markers on the changed nets; the same
+  check reports 24 markers on untouched nets of release 1.0's final
+  database, which sign-off's routing check passes.
+- The proofs of the two 1.0 mutant survivors were run on release 1.0's
+  RTL, whose files the patch leaves as they are, and not on the copy.
+- ``make signoff-1.0`` was not run after the change to ``signoff.mk``.
+- The fakeram views are typical only, so every slack, clock and power
+  figure that rests on them is an estimate.
 
 Function
 --------

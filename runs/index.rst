@@ -326,3 +326,17 @@ means the step was not reached or not measured.
      - 0
      - SIGNOFF PASS, 31 passed, lock, rebuilt views and record included
      - ECO 1
+   * - ``signoff-6``
+     - fresh clone, empty build: ``make final`` at 03da712, then
+       ``make signoff`` at a4578cc
+     - release 1.0 to its final database, ECO 1, views, sign-off, own
+       checks
+     - sign-off setup func SS +8.6, shift SS +645.2
+     - 0
+     - sign-off +2.7 at FF, +7.1 at TT, +13.7 at SS, both modes
+     - 0 on every layer
+     - 0 router violations, 0 sign-off DRC
+     - 46,070 resynthesized, 53,690 placed; 13 added, 11 removed, 0 moved,
+       32 nets rerouted; SIGNOFF PASS (30 passed), SIGNOFF RUN PASS, 290
+       minutes
+     - ECO 1
