@@ -236,10 +236,13 @@ adopted, and the design specification (ECO 1) gives the change as built.
      - serious
      - Only the changed nets are routed, in a scratch session with every
        other net held as special shapes inside the patch region, and the
-       routes are spliced into the patched database. A full reroute would
-       be a listed miss, not the method.
-     - the ECO's route on a copy of release 1.0's final database (run
-       record, ECO 1)
+       routes are spliced into the patched database, in rounds until the
+       router's check finds no marker on a changed net. A full reroute
+       would be a listed miss, not the method. Routing in the patched
+       database itself was not tried.
+     - the ECO's route on a copy of release 1.0's final database
+       (eco1-trial), then in eco1-dev-2 and signoff-6: 21 nets, two
+       rounds, sign-off routing and DRC clean (run record, ECO 1)
    * - E3
      - The stated reason did not match the rule. The rule acts on ``S1``,
        while release 1.0's ``Tq = 0`` effect sits at ``T < 128``. With

@@ -16,9 +16,8 @@ register. Synthesis gave 46,078 cells (Yosys ``synth_stat``, eight macros
 included) against release 1.0's 47,748, so the whole netlist was compared
 before any patch:
 
-- Release 1.0's synthesis repeats exactly. The netlist of the from-scratch
-  build started this session equals signoff-5's, once Yosys's source
-  attributes are set aside.
+- Release 1.0's synthesis repeats exactly. The netlist of signoff-6's
+  build equals signoff-5's, once Yosys's source attributes are set aside.
 - ABC maps the whole design as one network, and the change moves its
   choices far from the bucket register. Of 1.0's gates, 9,172 have an
   output whose function no net of the new netlist has.
@@ -31,8 +30,8 @@ random values on every register, macro and port output, and takes a net of
 the new netlist whose values equal those of an old net as a candidate for
 it. Random values alone are not enough. The first candidate for the carry
 into bit 35 of the coherence difference was ``_42419_``, one of the three
-terms of 1.0's carry, because the other two need a propagate chain of about
-thirty bits and no random pattern set one. Every candidate is therefore
+terms of 1.0's carry (an OR3), because the other two are ANDs of long
+propagate chains, which no random pattern set. Every candidate is therefore
 proved with Yosys's SAT solver, which rejected that one and took the full
 carry ``_42527_``::
 
@@ -106,9 +105,9 @@ The two methods were planned in this order: (a) the router on the patched
 database with only the patch's nets unrouted, the machine to itself, and
 (b) a scratch session from the DEF in which every other net is held as
 special shapes. Attempt (a) was not run. The from-scratch build of
-release 1.1 (``signoff-6``) held the machine from the start of this
-session, with its router at 18 to 24 GB for over three hours, and a second
-router beside it is what killed ``eco-trial-5``. Attempt (b) was run first
+release 1.1 (``signoff-6``) held the machine for as long as the ECO was
+being developed, with its router at 18 to 24 GB for three hours, and a
+second router beside it is what killed ``eco-trial-5``. Attempt (b) was run first
 and succeeded, so the full reroute was not needed. Attempt (a) stays listed
 as not tried.
 
@@ -133,7 +132,7 @@ without a wire. 1.0's finish stage then placed 13 fillers in what the new
 cells left free, found no antenna violation, and wrote the GDS and the
 extraction.
 
-The first sign-off of the result (``eco1-dev``, below) failed its routing
+The first sign-off of the result (``eco1-dev-1``, below) failed its routing
 check on one marker::
 
     fail rules/Corner_Spacing/M3: 1 in build/signoff/full/routing/violations.txt: _02699_ and net6374 at 143.811 42.559 um
@@ -365,7 +364,12 @@ routes the whole block again, is most of release 1.0's build, and
 ``make signoff`` stays within a session because release 1.0's own
 sign-off is left to ``make signoff-1.0``.
 
-@@RELEASE11@@
+``release-1.1`` ran ``signoff run signoff/mauchline_sr_eco1.toml --release
+-j 8`` on signoff-6's build, in 35 minutes::
+
+    PASS  rebuilt      3 of 3 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS mauchline_sr_eco1: 31 passed; not applicable: antenna, levels, faults
 
 What is open
 ------------

@@ -340,3 +340,13 @@ means the step was not reached or not measured.
        32 nets rerouted; SIGNOFF PASS (30 passed), SIGNOFF RUN PASS, 290
        minutes
      - ECO 1
+   * - ``release-1.1``
+     - a4578cc, signoff-6's build
+     - ``signoff run --release``
+     - as signoff-6
+     - 0
+     - as signoff-6
+     - 0
+     - 0
+     - SIGNOFF PASS, 31 passed, lock, rebuilt views and record included
+     - ECO 1
