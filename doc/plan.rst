@@ -2002,25 +2002,33 @@ wire is routed. The pass heeds neither the slew limit nor the setup margin,
 so slew (20% margin) and setup (10 ps margin) are repaired again after it,
 and hold last.
 
-The ECO stage fixes the last violations on the routed database, and
-``make signoff`` finishes from its result. It extracts with OpenRCX, reads
-the SPEF at SS and FF, repairs slew, then setup (3 ps of margin) and hold
-inside an incremental global route, and legalizes only the new and resized
-cells. It then removes every signal wire and routes the block again from its
-guides, since routing beside the kept wires crashed the router in OpenROAD
-26Q2 with over a million markers on untouched nets, and a trial with only
-the changed nets rerouted ended in a segmentation fault. The database is
-written before the final extraction, because the extraction drops the
-router's patch wires, and it becomes ``eco.odb`` only if no routing
-violation remains and no corner's negative slack is worse than before. The
-reroute took 45 minutes on 8 threads in signoff-3 and 100 minutes in
-signoff-5, on a slower machine, and up to 24 GB, so the stage needs the
-machine to itself. ``FINISH_START=build/flow/route/detail_route.odb``
+The post-route stage (``make eco``) fixes the last violations on the
+routed database, and ``make signoff`` finishes from its result. It extracts
+the routed database with OpenRCX in a session of its own, since extraction
+drops the router's patch wires, and reads the SPEF at SS and FF. Inside an
+incremental global route it then makes only three kinds of change (design
+review, Release 1.2, P4): slew repair (20% margin) with its buffers and
+sizes, setup repair by Vt swaps alone (``repair_timing -sequence vt_swap
+-match_cell_footprint``, 3 ps of margin), which keep each cell's footprint
+and pins, and hold repair in the two passes above to the flow's 10 ps
+margin. Only new and resized cells are legalized. The changed nets are the
+signal nets of every new, resized or moved cell and every net that gained or
+lost a pin. Their wires are removed and the router routes them beside the
+kept wires (incremental method). If the router stops on a pin without
+access (DRT-1231), the nets that the error names lose their wires too and
+it runs once more. If it fails or leaves a marker, the changed nets are
+routed in a scratch session of their own with every other wire in their
+area held as special shapes, and spliced back, in up to three rounds with
+keep-outs (scratch method). Only when both fail is every signal wire
+removed and the block routed again from its guides (full method, warning
+FLW-610 "ECO ROUTE FALLBACK"), which took 87 to 100 minutes and up to
+24 GB. The stage logs the method, the nets changed and the nets rerouted
+(every net whose wire differs from the routed database's). The database is
+written before the final extraction, and it becomes ``eco.odb`` only if no
+routing violation remains and no corner's negative slack is worse than
+before. The router needs about the memory of a full route (about 22 GB), so
+the stage runs alone. ``FINISH_START=build/flow/route/detail_route.odb``
 skips it.
-
-After routing, only same-footprint Vt swaps and the post-route repair's
-hold and slew cells are intended, so that few nets must be routed again
-(design review, Release 1.2, P4).
 
 The fakeram inputs need
 about 50 ps of hold at every corner, and the repair adds buffers at the

@@ -1,8 +1,12 @@
 # ROUTE OF THE CHANGED NETS
-# The router on the whole database, with the changed nets alone unrouted,
-# grew past 18 GB in its first iteration on 4 threads, as a full route does.
-# The changed nets are therefore routed in a scratch session of their own,
-# with every other wire held around them, and their routes are spliced back.
+# Three methods, in order, each tried only when the one before fails:
+# - incremental: the router on the repaired database itself, with the wires
+#   of the changed nets removed and every other wire in place;
+# - scratch: the changed nets routed in a session of their own, with the
+#   other wires around them held as special shapes, and spliced back;
+# - full: every signal wire removed and the whole block routed again.
+# The first is the default; it needs about the memory of a full route, so the
+# stage runs alone. The stage records the method it used.
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
 set scratch_dir $route_dir/eco_scratch
@@ -78,7 +82,6 @@ set check_box [list [tcl::mathfunc::min {*}[lmap box [dict values $boxes] {linde
 puts "eco: [dict size $boxes] changed nets to route in $clusters clusters, checked over\
   [format {%.1f %.1f %.1f %.1f} {*}[lmap value $check_box {expr {$value / double($dbu)}}]] um"
 
-write_def $scratch_dir/patched.def
 
 # SPLICE
 # The DEF routing statements of each changed net are encoded into the
@@ -155,6 +158,61 @@ proc encode_wire {net entry} {
   $encoder end
 }
 
+# INCREMENTAL ROUTE
+# The router keeps every wire it finds and routes the nets without one. It
+# may also move a neighbour's wire to clear a marker, so the nets it changed
+# are counted from the wires below. A pin without access (DRT-1231) on a net
+# the repair did not touch once stopped such a route elsewhere: the nets that
+# the error names lose their wires too, and the route runs once more.
+set route_method incremental
+set violations -1
+set_thread_count $route_threads
+for {set attempt 1} {$attempt <= 2} {incr attempt} {
+  set start [clock seconds]
+  set failed [catch {
+    detailed_route -output_drc $route_dir/eco_drc.rpt -output_maze $route_dir/eco_maze.log \
+      -drc_report_iter_step 5 -verbose 1
+  } message]
+  puts "eco: incremental route $attempt took [expr {[clock seconds] - $start}] s"
+  if {!$failed} {
+    set violations [detailed_route_num_drvs]
+    puts "eco: incremental route $attempt left $violations routing violations"
+    break
+  }
+  puts "eco: incremental route $attempt failed: $message"
+  set opened 0
+  # The error names a net, or a pin as instance/pin.
+  foreach token [lsort -unique [regexp -all -inline {[^\s(),]+} $message]] {
+    set token [string trimright $token .:]
+    set net [$block findNet $token]
+    if {$net eq "NULL" && [regexp {^(.+)/([^/]+)$} $token -> inst_name pin_name]} {
+      set inst [$block findInst $inst_name]
+      if {$inst ne "NULL" && [set iterm [$inst findITerm $pin_name]] ne "NULL"} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr opened
+    }
+  }
+  if {![string match *DRT-1231* $message] || $opened == 0} {
+    break
+  }
+  puts "eco: $opened nets named by the error lose their wires, and the route runs again"
+}
+if {$failed || $violations != 0} {
+  # Wires of the changed nets that a failed route may have left are removed
+  # before the next method.
+  foreach name [dict keys $boxes] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  set route_method scratch
+}
+
 # ROUNDS
 # A round routes in the scratch session, splices and runs the router's own
 # check over the changed nets' area. A marker that names a changed net
@@ -162,147 +220,149 @@ proc encode_wire {net entry} {
 # Markers on nets that the repair left alone are counted, not judged, since
 # the same check on release 1.0's final database reports markers that
 # sign-off's routing check does not.
-set plain_names {}
-foreach name [dict keys $boxes] {
-  dict set plain_names [string map {\\ {}} $name] 1
-}
-set route_method scratch
-set scratch_threads [ord::thread_count]
-set grow [expr {round(0.05 * $dbu)}]
-set check_tile [expr {round(60.0 * $dbu)}]   ;# um
-set violations -1
-for {set round 1} {$round <= 3} {incr round} {
-  set log $scratch_dir/scratch_$round.log
-  set start [clock seconds]
-  set failed [catch {
-    exec env ECO_SCRATCH_DIR=$scratch_dir openroad -no_init -no_splash -threads $scratch_threads -exit \
-      -log $log flow/scripts/eco_scratch.tcl > $scratch_dir/scratch_$round.out 2>@1
-  } message]
-  if {[file exists $log]} {
-    set input [open $log]
+if {$route_method eq "scratch"} {
+  write_def $scratch_dir/patched.def
+  set plain_names {}
+  foreach name [dict keys $boxes] {
+    dict set plain_names [string map {\\ {}} $name] 1
+  }
+  set scratch_threads [ord::thread_count]
+  set grow [expr {round(0.05 * $dbu)}]
+  set check_tile [expr {round(60.0 * $dbu)}]   ;# um
+  set violations -1
+  for {set round 1} {$round <= 3} {incr round} {
+    set log $scratch_dir/scratch_$round.log
+    set start [clock seconds]
+    set failed [catch {
+      exec env ECO_SCRATCH_DIR=$scratch_dir openroad -no_init -no_splash -threads $scratch_threads -exit \
+        -log $log flow/scripts/eco_scratch.tcl > $scratch_dir/scratch_$round.out 2>@1
+    } message]
+    if {[file exists $log]} {
+      set input [open $log]
+      set text [read $input]
+      close $input
+      foreach line [regexp -all -inline -line {^(?:eco: |\[INFO DRT-0199\]|\[INFO DRT-0267\]|\[ERROR ).*$} $text] {
+        puts "eco: round $round: [string trim $line]"
+      }
+    }
+    puts "eco: round $round scratch session took [expr {[clock seconds] - $start}] s"
+    if {$failed} {
+      puts "eco: the scratch session of round $round failed: $message"
+      set route_method full
+      break
+    }
+
+    set input [open $scratch_dir/scratch_routed.def]
     set text [read $input]
     close $input
-    foreach line [regexp -all -inline -line {^(?:eco: |\[INFO DRT-0199\]|\[INFO DRT-0267\]|\[ERROR ).*$} $text] {
-      puts "eco: round $round: [string trim $line]"
+    if {![regexp -line {^UNITS DISTANCE MICRONS (\d+) ;$} $text -> def_units]} {
+      utl::error FLW 821 "no units in the scratch DEF"
     }
-  }
-  puts "eco: round $round scratch session took [expr {[clock seconds] - $start}] s"
-  if {$failed} {
-    puts "eco: the scratch session of round $round failed: $message"
-    set route_method full
-    break
-  }
+    set def_scale [expr {$dbu / double($def_units)}]
+    set entries {}
+    foreach entry [split [string range $text [string first "\nNETS " $text] [string first "\nEND NETS" $text]] ";"] {
+      if {[regexp {^\s*-\s+(\S+)} $entry -> name]} {
+        dict set entries [string map {\\ {}} $name] $entry
+      }
+    }
+    foreach name [dict keys $boxes] {
+      set def_name [string map {\\ {}} $name]
+      if {![dict exists $entries $def_name]} {
+        utl::error FLW 828 "changed net $name is missing from the scratch DEF"
+      }
+      encode_wire [$block findNet $name] [dict get $entries $def_name]
+    }
+    puts "eco: round $round spliced [dict size $boxes] routes"
 
-  set input [open $scratch_dir/scratch_routed.def]
-  set text [read $input]
-  close $input
-  if {![regexp -line {^UNITS DISTANCE MICRONS (\d+) ;$} $text -> def_units]} {
-    utl::error FLW 821 "no units in the scratch DEF"
-  }
-  set def_scale [expr {$dbu / double($def_units)}]
-  set entries {}
-  foreach entry [split [string range $text [string first "\nNETS " $text] [string first "\nEND NETS" $text]] ";"] {
-    if {[regexp {^\s*-\s+(\S+)} $entry -> name]} {
-      dict set entries [string map {\\ {}} $name] $entry
+    # The check over the whole area took the session past 18 GB, so it runs
+    # in tiles, and only where a changed net lies.
+    set text {}
+    lassign $check_box x0 y0 x1 y1
+    for {set x $x0} {$x < $x1} {incr x $check_tile} {
+      for {set y $y0} {$y < $y1} {incr y $check_tile} {
+        set tile [list $x $y [expr {min($x + $check_tile, $x1)}] [expr {min($y + $check_tile, $y1)}]]
+        set used 0
+        foreach box [dict values $boxes] {
+          if {[lindex $box 2] >= [lindex $tile 0] && [lindex $box 0] <= [lindex $tile 2]
+              && [lindex $box 3] >= [lindex $tile 1] && [lindex $box 1] <= [lindex $tile 3]} {
+            set used 1
+            break
+          }
+        }
+        if {!$used} continue
+        set report $scratch_dir/check_${round}_${x}_${y}.rpt
+        drt::check_drc -box $tile -output_file $report -marker_name eco
+        set input [open $report]
+        append text [read $input]
+        close $input
+      }
     }
-  }
-  foreach name [dict keys $boxes] {
-    set def_name [string map {\\ {}} $name]
-    if {![dict exists $entries $def_name]} {
-      utl::error FLW 828 "changed net $name is missing from the scratch DEF"
+    set markers [regexp -all -inline {srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text]
+    if {[llength $markers] / 7 != [regexp -all {violation type:} $text]} {
+      utl::error FLW 833 "unread lines in the check reports of round $round"
     }
-    encode_wire [$block findNet $name] [dict get $entries $def_name]
-  }
-  puts "eco: round $round spliced [dict size $boxes] routes"
-
-  # The check over the whole area took the session past 18 GB, so it runs
-  # in tiles, and only where a changed net lies.
-  set text {}
-  lassign $check_box x0 y0 x1 y1
-  for {set x $x0} {$x < $x1} {incr x $check_tile} {
-    for {set y $y0} {$y < $y1} {incr y $check_tile} {
-      set tile [list $x $y [expr {min($x + $check_tile, $x1)}] [expr {min($y + $check_tile, $y1)}]]
-      set used 0
-      foreach box [dict values $boxes] {
-        if {[lindex $box 2] >= [lindex $tile 0] && [lindex $box 0] <= [lindex $tile 2]
-            && [lindex $box 3] >= [lindex $tile 1] && [lindex $box 1] <= [lindex $tile 3]} {
-          set used 1
-          break
+    set markers [concat {*}[lsort -unique [lmap {all sources x0 y0 x1 y1 layer} $markers {list $all $sources $x0 $y0 $x1 $y1 $layer}]]]
+    set keepouts {}
+    set others 0
+    set neighbours {}
+    foreach {all sources x0 y0 x1 y1 layer} $markers {
+      set named 0
+      set held {}
+      foreach source [regexp -all -inline {net:\S+} $sources] {
+        set name [string map {\\ {}} [string range $source 4 end]]
+        if {[dict exists $plain_names $name]} {
+          set named 1
+        } else {
+          lappend held $name
         }
       }
-      if {!$used} continue
-      set report $scratch_dir/check_${round}_${x}_${y}.rpt
-      drt::check_drc -box $tile -output_file $report -marker_name eco
-      set input [open $report]
-      append text [read $input]
-      close $input
-    }
-  }
-  set markers [regexp -all -inline {srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text]
-  if {[llength $markers] / 7 != [regexp -all {violation type:} $text]} {
-    utl::error FLW 833 "unread lines in the check reports of round $round"
-  }
-  set markers [concat {*}[lsort -unique [lmap {all sources x0 y0 x1 y1 layer} $markers {list $all $sources $x0 $y0 $x1 $y1 $layer}]]]
-  set keepouts {}
-  set others 0
-  set neighbours {}
-  foreach {all sources x0 y0 x1 y1 layer} $markers {
-    set named 0
-    set held {}
-    foreach source [regexp -all -inline {net:\S+} $sources] {
-      set name [string map {\\ {}} [string range $source 4 end]]
-      if {[dict exists $plain_names $name]} {
-        set named 1
-      } else {
-        lappend held $name
+      if {!$named} {
+        incr others
+        continue
       }
+      foreach name $held {
+        dict set neighbours $name 1
+      }
+      lappend keepouts [list $layer [expr {round($x0 * $dbu) - $grow}] [expr {round($y0 * $dbu) - $grow}] \
+                               [expr {round($x1 * $dbu) + $grow}] [expr {round($y1 * $dbu) + $grow}]]
+      puts "eco: round $round marker on a changed net: [string trim $sources] at $x0 $y0 on $layer"
     }
-    if {!$named} {
-      incr others
-      continue
-    }
-    foreach name $held {
-      dict set neighbours $name 1
-    }
-    lappend keepouts [list $layer [expr {round($x0 * $dbu) - $grow}] [expr {round($y0 * $dbu) - $grow}] \
-                             [expr {round($x1 * $dbu) + $grow}] [expr {round($y1 * $dbu) + $grow}]]
-    puts "eco: round $round marker on a changed net: [string trim $sources] at $x0 $y0 on $layer"
-  }
-  set violations [llength $keepouts]
-  puts "eco: round $round, $violations markers on changed nets, $others on other nets"
-  if {$violations == 0} break
+    set violations [llength $keepouts]
+    puts "eco: round $round, $violations markers on changed nets, $others on other nets"
+    if {$violations == 0} break
 
-  set output [open $scratch_dir/keepouts.txt a]
-  puts $output [join $keepouts \n]
-  close $output
-  foreach name [dict keys $boxes] {
-    odb::dbWire_destroy [[$block findNet $name] getWire]
-  }
+    set output [open $scratch_dir/keepouts.txt a]
+    puts $output [join $keepouts \n]
+    close $output
+    foreach name [dict keys $boxes] {
+      odb::dbWire_destroy [[$block findNet $name] getWire]
+    }
 
-  # A held net that a marker names is routed again with the changed nets in
-  # the next round, from the held area as it stands.
-  foreach plain [dict keys $neighbours] {
-    set net [$block findNet $plain]
-    if {$net eq "NULL"} {
-      foreach candidate [$block getNets] {
-        if {[string map {\\ {}} [$candidate getName]] eq $plain} {
-          set net $candidate
-          break
+    # A held net that a marker names is routed again with the changed nets in
+    # the next round, from the held area as it stands.
+    foreach plain [dict keys $neighbours] {
+      set net [$block findNet $plain]
+      if {$net eq "NULL"} {
+        foreach candidate [$block getNets] {
+          if {[string map {\\ {}} [$candidate getName]] eq $plain} {
+            set net $candidate
+            break
+          }
         }
       }
+      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL" || [held_box $net] eq {}} continue
+      odb::dbWire_destroy [$net getWire]
+      dict set boxes [$net getName] [held_box $net]
+      dict set plain_names $plain 1
+      puts "eco: round $round opens held net [$net getName]"
     }
-    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL" || [held_box $net] eq {}} continue
-    odb::dbWire_destroy [$net getWire]
-    dict set boxes [$net getName] [held_box $net]
-    dict set plain_names $plain 1
-    puts "eco: round $round opens held net [$net getName]"
+    set output [open $scratch_dir/changed_nets.txt w]
+    dict for {name box} $boxes {
+      puts $output "$name $box"
+    }
+    close $output
+    write_def $scratch_dir/patched.def
   }
-  set output [open $scratch_dir/changed_nets.txt w]
-  dict for {name box} $boxes {
-    puts $output "$name $box"
-  }
-  close $output
-  write_def $scratch_dir/patched.def
 }
 if {$route_method eq "scratch" && $violations != 0} {
   puts "eco: markers on changed nets remain after three rounds"
@@ -310,11 +370,11 @@ if {$route_method eq "scratch" && $violations != 0} {
 }
 
 # FULL REROUTE
-# Only when the scratch route fails. Every signal wire is removed and the
+# Only when the other two methods fail. Every signal wire is removed and the
 # whole block is routed again from its guides, which took 87 to 100 minutes
 # and about 24 GB on 8 threads.
 if {$route_method eq "full"} {
-  utl::warn FLW 610 "ECO ROUTE FALLBACK: the scratch route failed, every signal net is routed again"
+  utl::warn FLW 610 "ECO ROUTE FALLBACK: the incremental and scratch routes failed, every signal net is routed again"
   puts "eco: ECO ROUTE FALLBACK, full reroute of the block"
   foreach net [$block getNets] {
     set wire [$net getWire]
@@ -327,13 +387,19 @@ if {$route_method eq "full"} {
   set violations [detailed_route_num_drvs]
 }
 
-set rerouted [dict size $boxes]
-if {$route_method eq "full"} {
-  set rerouted 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      incr rerouted
+# NETS REROUTED
+# A net counts as rerouted when its wire differs from the routed database's.
+set rerouted 0
+set neighbours_moved 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  set before [expr {[dict exists $wires_before $name] ? [dict get $wires_before $name] : {}}]
+  if {[wire_signature $net] ne $before} {
+    incr rerouted
+    if {![dict exists $boxes $name]} {
+      incr neighbours_moved
     }
   }
 }
-puts "eco: route method $route_method"
+puts "eco: route method $route_method, $rerouted nets rerouted, $neighbours_moved of them not changed by the repair"

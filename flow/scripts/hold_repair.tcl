@@ -1,6 +1,6 @@
 # HOLD REPAIR IN TWO PASSES
 # The resizer repairs hold with one cell, the one with most delay per area,
-# which is HB4 at about 29 ps at FF. Endpoints that miss zero get it first.
+# which is HB4 at 35 to 50 ps at FF, by its load. Endpoints that miss zero get it first.
 # The rest, a few ps short of the margin, then get the smallest hold cell
 # alone, so that the repair still ends at the flow's margin.
 proc repair_hold {setup_margin} {

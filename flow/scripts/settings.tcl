@@ -93,8 +93,9 @@ set func_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constrai
 set flow_sdc constraints/mauchline_sr_flow.sdc
 # Scan flops are swapped in and stitched by the flow's own stages, and clock
 # gates placed by the tree script, so the resizer sizes neither. The low-drive
-# gates and the hold cells HB1 to HB4 (the xp and x1p cells) are in use since
-# release 1.2's routed trial.
+# gates and the hold cells HB1 to HB4 (the xp and x1p cells) are allowed: the
+# detailed route of run recovery-2 reached no pin-access failure with 5,663 of
+# them placed (release 1.2's recovery run record).
 set dont_use_cells {SDF* ICG*}
 
 # A warning while the SDC is read is mostly a name that matches nothing, and
