@@ -351,14 +351,21 @@ latest release.
        to the flow's margins, since the pass heeds neither (recovery-1 left
        slews up to 920 ps). After routing only same-footprint Vt swaps and
        the repair's hold and slew cells are meant. The post-route stage
-       that does this and routes only its changed nets is not finished:
-       ``make eco-trial`` was killed at its 18 GB cap in both of its modes
-       on release 1.0's routed database, and ``make signoff`` still uses
-       the whole-block reroute.
+       (``make eco``) does that: slew repair, setup by Vt swaps alone,
+       hold with HB1 to HB4, then a route of only the changed nets, by the
+       router's incremental mode (up to three rounds that open the nets of
+       pins without access), then the scratch route, and the whole-block
+       reroute only as the listed fallback.
      - recovery-2's global route (5,778 cells resized, 526 slew violations
        then repaired, 0 left); before any post-route repair recovery-2's
        routed database has 34 hold endpoints under the 10 ps margin, 3
-       setup endpoints under 3 ps and 4 slew pins (run record)
+       setup endpoints under 3 ps and 4 slew pins (run record).
+       recovery-3: the stage changed 155 nets (80 cells added, 7
+       resized); the incremental route stopped on pins without access in
+       all three rounds and the scratch route left 10 markers on changed
+       nets, and the whole-block reroute that it then fell back to ended
+       with 596 markers, most between clock nets and the rails, so no
+       database was saved (run record, recovery-3). Open.
    * - P5
      - HB1 to HB4 fall under the ``*xp*`` entry, once kept out for pin
        access, and hold repair would put them in the densest pin clusters.

@@ -362,3 +362,19 @@ means the step was not reached or not measured.
      - 6,783.9 um2, 49,765 placed; 66.44 mW; SIGNOFF FAIL (slack,
        electrical, rebuilt, record)
      - Release 1.2: area and power recovery
+   * - ``recovery-3``
+     - 657607b and the post-route stage's rounds, main's checkout, empty
+       build
+     - release 1.2 flow to the routed database (as recovery-2), then the
+       post-route stage
+     - before the stage: func SS -10.6 (2 endpoints)
+     - -0.011
+     - before the stage: +5.2 at FF, 34 endpoints under the margin
+     - not reached
+     - routed database 0 router violations; post-route stage: incremental
+       route stopped by pins without access in 3 rounds, scratch route 10
+       markers on changed nets, whole-block reroute 596 markers; no
+       database saved
+     - 80 cells added, 7 resized, 155 to 158 nets changed; stopped at the
+       post-route stage
+     - Release 1.2: area and power recovery

@@ -264,3 +264,76 @@ before ``make views`` had written them) and record (area and power moved
 past the record's band). Before any post-route repair the routed database
 has only 34 hold endpoints under the 10 ps margin, 3 setup endpoints under
 3 ps and 4 slew pins, against about 300 endpoints in release 1.0's.
+
+recovery-3: the post-route stage
+--------------------------------
+
+recovery-3 builds main's checkout (657607b, with the stage's make rounds
+added after it) from an empty build on this machine, 8 threads for routing: the
+flow of recovery-2 up to the routed database, then the post-route stage that
+routes only the nets it changes (design review, Release 1.2, P4).
+
+Tree. The flow up to the routed database is recovery-2's, and it gave the
+same routed database (9,342 markers after the first iteration, 0 after the
+seventh; 33 minutes on this machine against 91 for recovery-2, 21.4 GB
+peak). Two tree trials, read at the tree stage on placement estimates
+(clock report; tree of recovery-2: earliest 300.6 ps, mean 315.8 ps,
+insertion 341.2 ps, skew 40.6 ps), were stopped there and reverted:
+
+- reach buffers BUFx12f, as in release 1.1: earliest 284.4 ps, insertion
+  344.5 ps, skew 60.0 ps. Three reach groups came 20 to 30 ps earlier, the
+  latest ones no earlier.
+- reach buffers attached by arrival within their tree: all 12 reach buffers
+  stand below clock gates, and none was more than 15 ps off its gated
+  tree's mean, so nothing moved. The late registers are the spread inside
+  the gated trees (up to 19 ps, for example 350.8 to 369.8 ps under one
+  gate before the balance) on top of the gate balance's 12.5 ps tolerance.
+
+Post-route repair, on the routed database's extraction: setup func SS
+-10.6 ps (total -11.1 ps), hold +5.2 ps at FF with 34 endpoints under the
+10 ps margin. Slew repair found 30 nets over the limit with its margin and
+resized 5 cells and inserted 47 buffers on 26 nets; setup repair made 2 Vt
+swaps; hold repair's first pass found no endpoint below zero, and its
+second inserted 33 HB1. 80 cells added, 7 resized, none moved: 155 nets
+changed.
+
+Route of the changed nets:
+
+- Incremental, round 1: the router stopped with DRT-1231 (a scan flop's SE
+  pin without access point, on a net the repair did not touch) in its
+  first iteration, after 621 s. The error reaches the script only as its
+  number, and the router keeps its memory after it (30 GB in use), so the
+  stage now stops (FLW-612) and make runs it again with the nets of the
+  pins that the log names opened.
+- Round 2 (156 nets): 1,247 markers after the first iteration, 591 after
+  the second, then DRT-1231 on two more pins (a D pin and an SE pin of
+  untouched flops) in the third, after 1,514 s.
+- Round 3 (158 nets): DRT-1231 on two more pins, after 1,560 s. The
+  router reroutes neighbours in its later iterations and then meets pins
+  whose access it never computed.
+- Scratch method in the same session: round 1 routed the 158 nets in 596 s
+  (2 markers in the scratch session, 23.2 GB peak) and left 10 markers on
+  changed nets against held wires after the splice (313 markers on other
+  nets, counted and not judged); round 2, with keep-outs and 5 held nets
+  opened, left the same 10.
+- The scratch method's third round left the same 10 markers (rounds of
+  596, 636 and 648 s), and the stage fell back to the whole-block reroute
+  (FLW-610) in the same session.
+- Whole-block reroute: 50,228 nets routed again, 9,711 markers after the
+  first iteration, and 596 still after the 64th (31.5 minutes, 23.4 GB
+  peak), unchanged from the 10th on: 585 metal spacing (443 on M2, 147 on
+  M1), 6 end-of-line keep-out, 2 shorts, 2 end-of-line spacing, 1 cut
+  spacing, spread over the die, most of them between clock tree nets
+  (gated trees' nets among them) and the VDD or VSS rails. The stage
+  therefore stopped (FLW-602) and saved no database, so recovery-3 has no
+  final database, no views and no sign-off. The same routed database was
+  routed from its guides to 0 markers in seven iterations, where the clock
+  nets came already routed from the clock-routing stage; why the reroute of
+  the clock nets fails here was not analysed.
+
+The five pins without access were all on scan flops (SDFHx1), 2.4 to
+13.2 um from the nearest of the 80 new cells (read on the stage's patched
+database). A next step, not tried: open before the incremental route the
+nets of every flop pin within about 15 um of a new or resized cell, so that
+the router computes their access with the changed neighbourhood from the
+start.

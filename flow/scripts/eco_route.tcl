@@ -161,45 +161,31 @@ proc encode_wire {net entry} {
 # INCREMENTAL ROUTE
 # The router keeps every wire it finds and routes the nets without one. It
 # may also move a neighbour's wire to clear a marker, so the nets it changed
-# are counted from the wires below. A pin without access (DRT-1231) on a net
-# the repair did not touch once stopped such a route elsewhere: the nets that
-# the error names lose their wires too, and the route runs once more.
+# are counted from the wires below. A pin without access (DRT-1231) stopped
+# it on release 1.2's first try, on a scan flop's SE pin that the repair had
+# not touched. The error names no pin to the script, and the router keeps its
+# memory after it, so the stage stops (FLW-612), and make runs it again with
+# the nets of the pins that the log names opened, up to three rounds; the
+# third round goes on to the next method instead.
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 3}]
 set route_method incremental
 set violations -1
 set_thread_count $route_threads
-for {set attempt 1} {$attempt <= 2} {incr attempt} {
-  set start [clock seconds]
-  set failed [catch {
-    detailed_route -output_drc $route_dir/eco_drc.rpt -output_maze $route_dir/eco_maze.log \
-      -drc_report_iter_step 5 -verbose 1
-  } message]
-  puts "eco: incremental route $attempt took [expr {[clock seconds] - $start}] s"
-  if {!$failed} {
-    set violations [detailed_route_num_drvs]
-    puts "eco: incremental route $attempt left $violations routing violations"
-    break
+set start [clock seconds]
+set failed [catch {
+  detailed_route -output_drc $route_dir/eco_drc.rpt -output_maze $route_dir/eco_maze.log \
+    -drc_report_iter_step 5 -verbose 1
+} message]
+puts "eco: incremental route took [expr {[clock seconds] - $start}] s"
+if {!$failed} {
+  set violations [detailed_route_num_drvs]
+  puts "eco: incremental route left $violations routing violations"
+} else {
+  puts "eco: incremental route failed: $message"
+  if {[string match *DRT-1231* $message] && $eco_round < 3} {
+    utl::error FLW 612 "a pin without access stopped the incremental route in round $eco_round;\
+      the stage runs again with the nets of the pins that the log names opened"
   }
-  puts "eco: incremental route $attempt failed: $message"
-  set opened 0
-  # The error names a net, or a pin as instance/pin.
-  foreach token [lsort -unique [regexp -all -inline {[^\s(),]+} $message]] {
-    set token [string trimright $token .:]
-    set net [$block findNet $token]
-    if {$net eq "NULL" && [regexp {^(.+)/([^/]+)$} $token -> inst_name pin_name]} {
-      set inst [$block findInst $inst_name]
-      if {$inst ne "NULL" && [set iterm [$inst findITerm $pin_name]] ne "NULL"} {
-        set net [$iterm getNet]
-      }
-    }
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr opened
-    }
-  }
-  if {![string match *DRT-1231* $message] || $opened == 0} {
-    break
-  }
-  puts "eco: $opened nets named by the error lose their wires, and the route runs again"
 }
 if {$failed || $violations != 0} {
   # Wires of the changed nets that a failed route may have left are removed
