@@ -337,3 +337,9 @@ database). A next step, not tried: open before the incremental route the
 nets of every flop pin within about 15 um of a new or resized cell, so that
 the router computes their access with the changed neighbourhood from the
 start.
+
+The router computes pin access for the whole design at the start of each
+try (33,047 groups in each round), so the five pins without access arose
+only later, as the router rerouted neighbours. A try with an explicit
+``pin_access`` after the stage's legalization was stopped once its log
+showed the router's own pin access as before, and not kept.
