@@ -69,10 +69,12 @@ set_max_delay 841.75 -ignore_clock_latency -from [get_ports {rst_pix_n rst_cfg_n
 set_false_path -hold -from [get_ports {rst_pix_n rst_cfg_n}]
 
 # REGISTER PORT CROSSINGS
-# clk_pix and clk_cfg are asynchronous. Each crossing below is bounded to one
-# pixel period and has no hold check. A held field is read only after its
-# qualifier has passed a two-stage synchronizer, so it settles at least one
-# period of the capturing clock ahead of use.
+# clk_pix and clk_cfg are asynchronous, and no crossing below has a hold
+# check. The request, acknowledge and armed levels and the held read data are
+# bounded to one pixel period, and the held write flag, address and data to
+# 1,600 ps, two pixel periods less the skew. A held field is read only after
+# its qualifier has passed a two-stage synchronizer, so it settles before it
+# is used.
 set request_sync [get_pins u_cfg.u_request_sync.stage_1_reg/D]
 set level_syncs [get_pins {u_cfg.u_ack_sync.stage_1_reg/D u_cfg.u_armed_sync.stage_1_reg/D}]
 set held_fields [get_cells u_cfg.hold_*_reg]

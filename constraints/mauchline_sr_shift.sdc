@@ -65,8 +65,10 @@ set_max_delay 841.75 -ignore_clock_latency -from [get_ports {rst_pix_n rst_cfg_n
 set_false_path -hold -from [get_ports {rst_pix_n rst_cfg_n}]
 
 # REGISTER PORT CROSSINGS
-# The functional crossings keep their functional bound of one pixel period and
-# have no hold check, so that shift timing adds no buffers to them.
+# The functional crossings keep their functional bounds, one pixel period for
+# the request, acknowledge and armed levels and the held read data and
+# 1,600 ps for the held write flag, address and data, and have no hold check,
+# so that shift timing adds no buffers to them.
 set request_sync [get_pins u_cfg.u_request_sync.stage_1_reg/D]
 set level_syncs [get_pins {u_cfg.u_ack_sync.stage_1_reg/D u_cfg.u_armed_sync.stage_1_reg/D}]
 set held_fields [get_cells u_cfg.hold_*_reg]

@@ -71,6 +71,7 @@ module sr_cfg (
   logic [11:0] hold_addr;
   logic [31:0] hold_wdata;
   logic        handshake_req;
+  logic        ack_pulse;
   logic [1:0]  request_history;  // handshake_req at the last two edges
   logic        settled;
   logic        handshake_ack_sync;
@@ -172,11 +173,15 @@ module sr_cfg (
 
   always_ff @(posedge clk_cfg) begin
     if (rst_cfg) begin
-      cfg_ack <= 1'b0;
+      ack_pulse <= 1'b0;
     end else begin
-      cfg_ack <= finish;
+      ack_pulse <= finish;
     end
   end
+
+  // The synchronized reset takes cfg_ack low from the edge after it rises,
+  // so that no transaction ends at the first edge at which the port is reset.
+  assign cfg_ack = ack_pulse & ~rst_cfg;
 
   always_ff @(posedge clk_cfg) begin
     if (rst_cfg) begin

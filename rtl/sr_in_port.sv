@@ -130,7 +130,9 @@ module sr_in_port (
     state_next   = state;
     case (state)
       WAIT_SOF: begin
-        if (head_valid && !pause) begin
+        // A pixel taken is decided on at once. pause acts only at the pins,
+        // so a start-of-frame that was taken always starts its frame.
+        if (head_valid) begin
           if (head_sof) begin
             start      = 1'b1;
             state_next = IN_ROW;
@@ -212,7 +214,97 @@ module sr_in_port (
     end
   end
 
+  // FRAME POSITION AT THE PINS
+  // The head of the buffer decides on a pixel one or more cycles after it
+  // was taken, so the frame boundary is also followed at the pins: the same
+  // row and frame rules, applied to each pixel as it is taken. A row ends
+  // at column W-1 or at an early end-of-line, a late row drops up to and
+  // including the next end-of-line, and the frame ends with row H-1.
+  typedef enum logic [1:0] {
+    PIN_WAIT,
+    PIN_ROW,
+    PIN_DROP
+  } pin_state_t;
+
+  pin_state_t  pin_state;
+  pin_state_t  pin_state_next;
+  logic [10:0] pin_column;
+  logic [10:0] pin_row;
+  logic        pin_last_column;
+  logic        pin_last_row;
+  logic        pin_drop_ends_frame;
+  logic        pin_keep;      // the pixel taken is a column of the frame
+  logic        pin_row_end;   // ... and ends its row
+  logic        pin_late;      // ... and is column W-1 without an end-of-line
+
+  always_comb begin
+    pin_state_next = pin_state;
+    pin_keep       = 1'b0;
+    pin_row_end    = 1'b0;
+    pin_late       = 1'b0;
+    if (arrival) begin
+      case (pin_state)
+        PIN_WAIT: begin
+          // A start-of-frame is column 0 of row 0, never the last of either.
+          if (in_sof) begin
+            pin_keep       = 1'b1;
+            pin_row_end    = in_eol;
+            pin_state_next = PIN_ROW;
+          end
+        end
+        PIN_ROW: begin
+          pin_keep    = 1'b1;
+          pin_row_end = pin_last_column | in_eol;
+          pin_late    = pin_last_column & ~in_eol;
+          if (pin_late)
+            pin_state_next = PIN_DROP;
+          else if (pin_row_end && pin_last_row)
+            pin_state_next = PIN_WAIT;
+        end
+        default: begin
+          if (in_eol && pin_drop_ends_frame)
+            pin_state_next = PIN_WAIT;
+          else if (in_eol)
+            pin_state_next = PIN_ROW;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pin_state           <= PIN_WAIT;
+      pin_column          <= '0;
+      pin_row             <= '0;
+      pin_last_column     <= 1'b0;
+      pin_last_row        <= 1'b0;
+      pin_drop_ends_frame <= 1'b0;
+    end else begin
+      pin_state <= pin_state_next;
+      if (pin_keep) begin
+        if (pin_row_end) begin
+          pin_column          <= '0;
+          pin_last_column     <= 1'b0;
+          pin_row             <= (pin_state == PIN_WAIT) ? 11'd1 : pin_row + 11'd1;
+          pin_last_row        <= (pin_state == PIN_WAIT) ? 1'b0 : (pin_row == height_penult);
+          pin_drop_ends_frame <= pin_last_row;
+        end else begin
+          pin_column          <= (pin_state == PIN_WAIT) ? 11'd1 : pin_column + 11'd1;
+          pin_last_column     <= (pin_state == PIN_WAIT) ? 1'b0 : (pin_column == width_penult);
+          if (pin_state == PIN_WAIT) begin
+            pin_row      <= '0;
+            pin_last_row <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
   // READY AND STATUS
+  // With pause set, in_ready falls in the cycle after the pixel that ends a
+  // frame at the pins is taken, and stays low while the port waits there.
+  // It also falls in the cycle after pause is written, since pause is a
+  // register.
   always_ff @(posedge clk) begin
     if (rst) begin
       ready_q       <= 1'b0;
@@ -221,7 +313,7 @@ module sr_in_port (
       early_eol     <= 1'b0;
       late_eol      <= 1'b0;
     end else begin
-      ready_q       <= ~skid_valid_next & (state_next != PAD_ROW) & ~((state_next == WAIT_SOF) & pause);
+      ready_q       <= ~skid_valid_next & (state_next != PAD_ROW) & ~((pin_state_next == PIN_WAIT) & pause);
       frame_started <= start;
       missing_sof   <= drop_missing;
       early_eol     <= early;
@@ -229,7 +321,10 @@ module sr_in_port (
     end
   end
 
-  assign in_ready      = ready_q;
-  assign input_waiting = (state == WAIT_SOF);
+  // The synchronized reset takes in_ready low from the edge after it rises,
+  // so that the port takes nothing at the first edge at which it is reset.
+  assign in_ready      = ready_q & ~rst;
+  // Waiting for a start-of-frame with no pixel held
+  assign input_waiting = (state == WAIT_SOF) & ~head_valid;
 
 endmodule

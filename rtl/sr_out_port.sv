@@ -21,6 +21,7 @@ module sr_out_port (
   // out_ready drives only out_ready_q, the decision register, the two valid
   // bits and the output entry's gate. Each of them takes out_ready in the last
   // gate before its input, to leave the pin's late arrival the rest of the cycle.
+  logic       entry_valid;      // output entry holds a pixel
   logic       out_eof;          // end-of-frame flag of the output entry
   logic       skid_valid;
   logic [9:0] skid_data;
@@ -33,18 +34,18 @@ module sr_out_port (
   logic       out_ready_q;
   logic       eof_offered;
 
-  assign head_free = ~out_valid | out_ready;
+  assign head_free = ~entry_valid | out_ready;
   assign push = advance & pixel_valid;
   assign pending = skid_valid | push;
 
-  // The decision register holds out_ready_q | ~out_valid for the coming cycle. It may
+  // The decision register holds out_ready_q | ~entry_valid for the coming cycle. It may
   // admit one pixel more than the output entry can pass, which the skid entry keeps.
   always_ff @(posedge clk) begin
     if (rst) begin
       advance     <= 1'b1;
       out_ready_q <= 1'b0;
     end else begin
-      advance     <= out_ready | ~(out_valid | pending);
+      advance     <= out_ready | ~(entry_valid | pending);
       out_ready_q <= out_ready;
     end
   end
@@ -52,9 +53,9 @@ module sr_out_port (
   // OUTPUT ENTRY
   always_ff @(posedge clk) begin
     if (rst) begin
-      out_valid <= 1'b0;
+      entry_valid <= 1'b0;
     end else begin
-      out_valid <= pending | (out_valid & ~out_ready);
+      entry_valid <= pending | (entry_valid & ~out_ready);
     end
   end
 
@@ -80,6 +81,10 @@ module sr_out_port (
     end
   end
 
+  // The synchronized reset takes out_valid low from the edge after it rises,
+  // so that no pixel leaves at the first edge at which the port is reset.
+  assign out_valid = entry_valid & ~rst;
+
   // SKID ENTRY
   // The entry fills when a pixel arrives while the output entry stays busy,
   // and empties once the output entry is free.
@@ -87,7 +92,7 @@ module sr_out_port (
     if (rst) begin
       skid_valid <= 1'b0;
     end else begin
-      skid_valid <= (skid_valid & push) | (out_valid & pending & ~out_ready);
+      skid_valid <= (skid_valid & push) | (entry_valid & pending & ~out_ready);
     end
   end
 
@@ -112,7 +117,7 @@ module sr_out_port (
     if (rst) begin
       eof_offered <= 1'b0;
     end else begin
-      eof_offered <= out_valid & out_eof;
+      eof_offered <= entry_valid & out_eof;
     end
   end
 
