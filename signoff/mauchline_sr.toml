@@ -56,6 +56,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan ports stand in the RTL with their outputs tied low; flops are swapped and chains stitched in layout"
 
+# EXTRA BENCH
+# design.json holds the twelve bench runs that sign-off allows.
+[[extra_bench]]
+top = "tb_mauchline_sr"
+files = ["tb/tb_mauchline_sr.sv"]
+plusargs = ["+test=pause_boundary", "+test=reset_edge"]
+
 # HAND-OFF VIEWS
 # make views-commit copies the abstract and the two timing models from
 # build/views, where make views writes them from the final database.

@@ -197,7 +197,9 @@ module tb_mauchline_sr;
   end
 
   // A reset pin passes a two-stage synchronizer before it acts, so ports may
-  // still move on the first three edges after it falls.
+  // still move on the first two edges after it falls. The checks on
+  // pixel_in_reset start at the fourth edge, and the reset_edge run checks
+  // the third.
   wire pixel_in_reset = pixel_reset_edges >= 3;
 
   // Outputs are judged only once the power-on reset has acted, because a
@@ -212,6 +214,9 @@ module tb_mauchline_sr;
   bit  in_enable = 1'b0;
   bit  in_fire = 1'b0;
   bit  hold_off_expected = 1'b0;       // pause set and the port waiting
+  int  hold_from_word = -1;            // hold_off_expected once this many words are taken
+  int  delay_word = -1;                // word offered only after delay_cycles idle cycles
+  int  delay_cycles = 0;
   longint first_in_cycle = -1;
   longint last_in_cycle = -1;
 
@@ -222,6 +227,8 @@ module tb_mauchline_sr;
       last_in_cycle = cycle;
       in_index++;
       in_total++;
+      if (in_index == hold_from_word)
+        hold_off_expected = 1'b1;
     end
 
     if (pixel_in_reset && in_ready)
@@ -232,8 +239,13 @@ module tb_mauchline_sr;
     if (!in_enable || in_index >= in_end) begin
       in_valid = 1'b0;
     end else if (!(in_valid && !in_fire)) begin
-      in_valid = $urandom_range(99) >= in_gap_percent;
-      {in_sof, in_eol, in_data} = stream[in_index];
+      if (in_index == delay_word && delay_cycles > 0) begin
+        in_valid = 1'b0;
+        delay_cycles--;
+      end else begin
+        in_valid = $urandom_range(99) >= in_gap_percent;
+        {in_sof, in_eol, in_data} = stream[in_index];
+      end
     end
     in_fire = in_valid && in_ready;
   end
@@ -245,6 +257,7 @@ module tb_mauchline_sr;
   int  checked_pixels = 0;
   int  ready_drop_percent = 0;
   int  ready_drop_left = 0;
+  bit  capture_output = 1'b0;          // take out_data as the expected pixel
   bit  ready_hold_low = 1'b0;
   bit  out_stalled = 1'b0;
   logic [11:0] out_held;
@@ -301,7 +314,9 @@ module tb_mauchline_sr;
     if (eol && row < 16)
       eol_cycle[row] = cycle;
 
-    if (out_data !== expected[out_index])
+    if (capture_output)
+      expected[out_index] = out_data;
+    else if (out_data !== expected[out_index])
       fail($sformatf("pixel %0d (row %0d, column %0d): out_data %03h, expected %03h",
                      out_index, row, column, out_data, expected[out_index]));
     if (out_sof !== sof)
@@ -1008,6 +1023,429 @@ module tb_mauchline_sr;
     expect_register(STATUS, IDLE, "after the flat frames");
   endtask
 
+  // PAUSE AT THE FRAME BOUNDARY
+  task automatic new_frames(input int words, input int pixels);
+    in_index = 0;
+    in_end = words;
+    out_index = 0;
+    out_position = 0;
+    out_end = pixels;
+  endtask
+
+  // The pixel side samples a read at least two clk_cfg periods before
+  // read_register returns, so an idle read must also come well after the
+  // last output pixel. Six pixel cycles are checked.
+  task automatic poll_idle(input int expect_out, input string what);
+    logic [31:0] status;
+    int polls = 0;
+    do begin
+      read_register(STATUS, status);
+      polls++;
+    end while (!status[0] && polls < 300);
+    if (!status[0])
+      fail($sformatf("%s: STATUS.idle not set after %0d reads", what, polls));
+    else if (out_index != expect_out)
+      fail($sformatf("%s: STATUS.idle read 1 with %0d of %0d output pixels delivered",
+                     what, out_index, expect_out));
+    else if (cycle - last_out_cycle < 6)
+      fail($sformatf("%s: STATUS.idle read 1 %0d cycles after the last output pixel",
+                     what, cycle - last_out_cycle));
+  endtask
+
+  // The forked processes below read module copies of their task's
+  // arguments, because Verilator loses automatic arguments inside a
+  // fork ... join_none.
+  int stall_from_word = -1;
+  int stall_length = 0;
+  int sof_offset = 0;
+
+  // Holds out_ready low for cycles from the given input word on.
+  task automatic stall_output(input int word, input int cycles);
+    stall_from_word = word;
+    stall_length = cycles;
+    fork
+      begin
+        wait (in_index >= stall_from_word);
+        ready_hold_low = 1'b1;
+        pixel_cycles(stall_length);
+        ready_hold_low = 1'b0;
+      end
+    join_none
+  endtask
+
+  // Frame A has pause written in its row 1, and frame B follows it on the
+  // source, offered from delay cycles after the pixel that ends A. With
+  // stall_word set, out_ready is held low for stall_cycles from that input
+  // word on.
+  task automatic pause_at_boundary(input string what, input int a_words, input int delay,
+                                   input int stall_word, input int stall_cycles, input bit long_wait);
+    logic [31:0] status;
+    int quiet;
+
+    new_frames(a_words + width * height, 2 * frame_pixels);
+    hold_from_word = a_words;
+    delay_word = a_words;
+    delay_cycles = delay;
+    if (stall_word >= 0)
+      stall_output(stall_word, stall_cycles);
+    start_frames();
+
+    wait (in_index >= width / 2);
+    cfg_align();
+    write_register(CONTROL, 32'h1);
+    if (in_index < width || in_index >= 2 * width)
+      fail($sformatf("%s: pause acknowledged at input word %0d, outside row 1 of frame A", what, in_index));
+
+    // A finishes and B waits at the port.
+    poll_idle(frame_pixels, what);
+    if (in_index != a_words)
+      fail($sformatf("%s: %0d input words taken while paused, expected %0d", what, in_index, a_words));
+    for (int i = 0; i < (long_wait ? 2 : 1); i++) begin
+      quiet = i == 0 ? 100 : 3000;
+      pixel_cycles(quiet);
+      read_register(STATUS, status);
+      if (!status[0] || in_index != a_words || out_index != frame_pixels)
+        fail($sformatf("%s: STATUS %08h with %0d input words and %0d output pixels after %0d more cycles",
+                       what, status, in_index, out_index, quiet));
+    end
+
+    // B from its start-of-frame once pause is cleared.
+    hold_from_word = -1;
+    start_frames();
+    wait_output(out_end, 20000);
+    write_register(CONTROL, 32'h1);
+    poll_idle(out_end, what);
+    if (in_index != in_end)
+      fail($sformatf("%s: %0d of %0d input words taken", what, in_index, in_end));
+  endtask
+
+  // Two frames back to back with pause clear. The output stalls from
+  // stall_word on, so the second start-of-frame can wait in the port behind
+  // the last pixel of the first frame.
+  task automatic frames_back_to_back(input string what, input int stall_word, input int stall_cycles);
+    new_frames(2 * width * height, 2 * frame_pixels);
+    stall_output(stall_word, stall_cycles);
+    start_frames();
+    wait_output(out_end, 20000);
+    write_register(CONTROL, 32'h1);
+    poll_idle(out_end, what);
+  endtask
+
+  // pause is written while the source starts to offer a start-of-frame
+  // offset cycles after the request. A start-of-frame that the port takes
+  // starts a frame that finishes with pause set, and one that it does not
+  // take waits until pause is cleared.
+  task automatic pause_meets_sof(input int offset, output bit taken);
+    string what = $sformatf("start-of-frame %0d cycles after the pause request", offset);
+
+    in_enable = 1'b0;
+    new_frames(width * height, frame_pixels);
+    hold_off_expected = 1'b0;
+    hold_from_word = in_end;
+    write_register(CONTROL, 32'h0);
+    cfg_align();
+    sof_offset = offset;
+    fork
+      begin
+        pixel_cycles(sof_offset);
+        in_enable = 1'b1;
+      end
+    join_none
+    write_register(CONTROL, 32'h1);
+    wait (in_enable);
+    taken = in_index > 0;
+    hold_off_expected = !taken;
+
+    if (taken) begin
+      poll_idle(frame_pixels, what);
+      if (in_index != in_end || out_index != out_end)
+        fail($sformatf("%s: frame not finished with pause set, %0d input words and %0d output pixels",
+                       what, in_index, out_index));
+    end else begin
+      poll_idle(0, what);
+      if (in_index != 0)
+        fail($sformatf("%s: %0d input words taken while paused", what, in_index));
+    end
+
+    // A frame left over is taken once pause is cleared.
+    hold_from_word = -1;
+    if (out_index != out_end) begin
+      start_frames();
+      wait_output(out_end, 20000);
+      write_register(CONTROL, 32'h1);
+      poll_idle(out_end, what);
+    end
+  endtask
+
+  task automatic test_pause_boundary();
+    int a_words;
+    int early_column = 30;
+    bit taken;
+    int trials = 0;
+    int taken_count = 0;
+
+    watchdog_ns = 3.0e5;
+    read_case("reset");
+    $readmemh("tests/cases/reset_regs.hex", regs_a);
+    $readmemh("tests/cases/reset_kernels.hex", kernels_a);
+    $readmemh("tests/cases/reset_entries.hex", entries);
+    $readmemh("tests/cases/reset_in.hex", stream, width * height);
+    $readmemh("tests/cases/reset_out.hex", expected, frame_pixels);
+    power_on();
+    load_registers(1'b0);
+    load_used_entries(1'b0);
+
+    // The next frame offered right after the last pixel.
+    pause_at_boundary("frame end", width * height, 0, -1, 0, 1'b1);
+
+    // Pause written across a start-of-frame.
+    for (int offset = 6; offset <= 22; offset++) begin
+      pause_meets_sof(offset, taken);
+      trials++;
+      taken_count += taken;
+    end
+    $display("pause_boundary: start-of-frame taken in %0d of %0d trials across the pause write",
+             taken_count, trials);
+    if (taken_count == 0 || taken_count == trials)
+      fail("the start-of-frame trials did not straddle the pause write");
+
+    // Row 0 of A ends at its start-of-frame pixel and row 3 at column 30.
+    // A's padded output is taken from a first pass without pause, since no
+    // case holds such a frame.
+    a_words = 2 * width + early_column + 2;
+    $readmemh("tests/cases/reset_in.hex", stream);
+    stream[0][10] = 1'b1;
+    for (int i = 1; i < a_words; i++)
+      stream[i] = stream[i + width - 1];
+    stream[a_words - 1][10] = 1'b1;
+    new_frames(a_words, frame_pixels);
+    capture_output = 1'b1;
+    start_frames();
+    wait_output(out_end, 20000);
+    write_register(CONTROL, 32'h1);
+    poll_idle(out_end, "early end of line, first pass");
+    capture_output = 1'b0;
+    $readmemh("tests/cases/reset_in.hex", stream, a_words);
+    pause_at_boundary("early end of line", a_words, 0, -1, 0, 1'b1);
+    expect_register(STATUS, IDLE | EARLY_EOL, "after the early end of line");
+    write_register(STATUS, EARLY_EOL);
+
+    // A 4-row frame is stored whole before its first pass reads the input
+    // lines, so only a taller frame makes the port wait for room at its last
+    // pixel. Frame 1 of the flat case (reset thresholds) is sent twice.
+    in_enable = 1'b0;
+    read_case("flat");
+    $readmemh("tests/cases/flat_regs.hex", regs_flat);
+    $readmemh("tests/cases/flat_kernels.hex", kernels_a);
+    frame_pixels = 4 * width * height;
+    for (int i = 0; i < width * height; i++) begin
+      stream[i] = stream[width * height + i];
+      stream[width * height + i] = stream[i];
+    end
+    for (int i = 0; i < frame_pixels; i++) begin
+      expected[i] = expected[frame_pixels + i];
+      expected[frame_pixels + i] = expected[i];
+    end
+    for (int i = 0; i < 13; i++)
+      regs_a[i] = regs_flat[13 + i];
+    load_registers(1'b0);
+    load_all_entries(1'b0);
+
+    // The output stalls for 100 cycles from one of columns 44 to 47 of the
+    // last row.
+    pause_at_boundary("stalled, next frame at once", width * height, 0, width * height - 4, 100, 1'b0);
+    for (int column = 44; column < 48; column++)
+      pause_at_boundary($sformatf("stalled from column %0d, next frame 13 cycles later", column),
+                        width * height, 13, width * (height - 1) + column, 100, 1'b0);
+    frames_back_to_back("stalled, pause clear", width * height - 4, 100);
+  endtask
+
+  // RESET EDGES
+  // The values that a rising edge acts on are sampled just after the falling
+  // edge before it. Edge n counts the rising edges of the domain's clock
+  // after its reset pin falls.
+  task automatic pixel_reset_trial(input int length, input real phase_fall, input real phase_rise,
+                                   inout int moved_count);
+    logic [31:0] data;
+    int waited = 0;
+    bit moved = 1'b1;
+    string what = $sformatf("rst_pix_n low for %0d edges", length);
+
+    new_frames(2 * width * height, 2 * frame_pixels);
+    start_frames();
+    wait_output(frame_pixels / 2, 20000);
+    do begin
+      @(negedge clk_pix);
+      #0.05;
+      waited++;
+    end while (!(in_valid && in_ready === 1'b1 && out_valid === 1'b1 && out_ready) && waited < 2000);
+    if (waited >= 2000)
+      fail($sformatf("%s: the streams never moved together", what));
+    @(posedge clk_pix);
+
+    fork
+      begin
+        #(phase_fall * period_ns);
+        rst_pix_n = 1'b0;
+        repeat (length) @(posedge clk_pix);
+        #(phase_rise * period_ns);
+        rst_pix_n = 1'b1;
+        cfg_since_reset = 0;
+      end
+      begin
+        for (int number = 1; number <= length + 3; number++) begin
+          @(negedge clk_pix);
+          #0.05;
+          if (number <= 2) begin
+            moved &= in_valid && in_ready === 1'b1 && out_valid === 1'b1 && out_ready;
+          end else begin
+            if (in_ready !== 1'b0)
+              fail($sformatf("%s: in_ready %b at edge %0d after the pin fell", what, in_ready, number));
+            if (out_valid !== 1'b0)
+              fail($sformatf("%s: out_valid %b at edge %0d after the pin fell", what, out_valid, number));
+          end
+        end
+      end
+      begin
+        // Request in the first clk_cfg cycle after the pin rises.
+        @(posedge rst_pix_n);
+        cfg_align();
+        cfg_present(1'b1, FRAME_SIZE, {16'(height), 16'(width)});
+        cfg_align();
+        cfg_finish(data);
+      end
+    join
+    moved_count += moved;
+
+    // The cut frame is lost, and the block works again.
+    in_enable = 1'b0;
+    @(negedge clk_pix);
+    #0.05;
+    new_frames(2 * width * height, 2 * frame_pixels);
+    hold_off_expected = 1'b1;
+    expect_register(FRAME_SIZE, {16'(height), 16'(width)}, what);
+    expect_register(STATUS, IDLE, what);
+    start_frames();
+    wait_output(out_end, 20000);
+    write_register(CONTROL, 32'h1);
+    poll_idle(out_end, what);
+  endtask
+
+  // Edges of clk_cfg from a request to the one that loads its cfg_ack.
+  task automatic cfg_latency(output int edges);
+    logic [31:0] data;
+    repeat (4) cfg_align();
+    cfg_present(1'b0, CONTROL, 32'h0);
+    edges = 0;
+    do begin
+      cfg_align();
+      edges++;
+    end while (cfg_ack !== 1'b1 && edges < 40);
+    cfg_finish(data);
+  endtask
+
+  // A configuration reset cuts a read whose cfg_ack is due at edge due after
+  // the pin falls. A request in the first cycle after the reset reads
+  // PRESCALE_V1, or writes word 7 of a staged kernel entry.
+  task automatic cfg_reset_trial(input int due, input int length, input real phase_fall,
+                                 input real phase_rise, input bit commit);
+    logic [31:0] data;
+    int latency;
+    int entry = int'(entries[0]);
+    string what = $sformatf("rst_cfg_n low for %0d edges, acknowledge due at edge %0d", length, due);
+
+    cfg_latency(latency);
+    repeat (4) cfg_align();
+    cfg_present(1'b0, FRAME_SIZE, 32'h0);
+    fork
+      begin
+        repeat (latency - due) @(posedge clk_cfg);
+        #(phase_fall * 5.0);
+        rst_cfg_n = 1'b0;
+        cfg_outstanding = 1'b0;
+        repeat (length) @(posedge clk_cfg);
+        #(phase_rise * 5.0);
+        rst_cfg_n = 1'b1;
+        cfg_since_reset = 0;
+      end
+      begin
+        @(negedge rst_cfg_n);
+        @(posedge clk_cfg);
+        for (int number = 3; number <= length + 3; number++) begin
+          @(posedge clk_cfg);
+          #0.15;
+          if (cfg_ack !== 1'b0)
+            fail($sformatf("%s: cfg_ack %b at edge %0d after the pin fell", what, cfg_ack, number));
+        end
+      end
+      begin
+        @(negedge rst_cfg_n);
+        cfg_align();
+        cfg_req = 1'b0;
+        @(posedge rst_cfg_n);
+        cfg_align();
+        if (commit)
+          cfg_present(1'b1, KERNEL + 12'(8 * entry + 7), kernel_word(1'b0, entry, 7));
+        else
+          cfg_present(1'b0, PRESCALE_V1, 32'h0);
+        cfg_align();
+        cfg_finish(data);
+        if (!commit && data !== reset_value(PRESCALE_V1))
+          fail($sformatf("%s: PRESCALE_V1 read after the reset gave %08h", what, data));
+      end
+    join
+  endtask
+
+  task automatic test_reset_edge();
+    int moved_count = 0;
+    int entry;
+
+    watchdog_ns = 3.0e5;
+    read_case("reset");
+    $readmemh("tests/cases/reset_regs.hex", regs_a);
+    $readmemh("tests/cases/reset_kernels.hex", kernels_a);
+    $readmemh("tests/cases/reset_entries.hex", entries);
+    $readmemh("tests/cases/reset_in.hex", stream, width * height);
+    $readmemh("tests/cases/reset_out.hex", expected, frame_pixels);
+    power_on();
+    load_registers(1'b0);
+    load_used_entries(1'b0);
+
+    pixel_reset_trial(3, 0.36, 0.55, moved_count);
+    pixel_reset_trial(5, 0.50, 0.42, moved_count);
+    pixel_reset_trial(8, 0.62, 0.64, moved_count);
+    pixel_reset_trial(12, 0.45, 0.35, moved_count);
+    $display("reset_edge: both streams moved at the first two edges of %0d of 4 pixel resets", moved_count);
+    if (moved_count == 0)
+      fail("no pixel reset met both streams moving, so its first edges were not tested");
+
+    // Configuration resets in mid-frame.
+    new_frames(2 * width * height, 2 * frame_pixels);
+    start_frames();
+    wait_output(frame_pixels / 4, 20000);
+    cfg_reset_trial(2, 3, 0.50, 0.40, 1'b0);
+    cfg_reset_trial(3, 7, 0.42, 0.58, 1'b0);
+    cfg_reset_trial(2, 12, 0.58, 0.46, 1'b0);
+    if (out_index >= out_end)
+      fail("the configuration resets did not fall inside the frames");
+    wait_output(out_end, 20000);
+    write_register(CONTROL, 32'h1);
+    poll_idle(out_end, "after rst_cfg_n");
+
+    // Word 7 right after a configuration reset commits once, so the second
+    // execution that would set refused does not happen.
+    entry = int'(entries[0]);
+    for (int word = 0; word < 7; word++)
+      write_kernel_word(1'b0, entry, word);
+    cfg_reset_trial(2, 4, 0.50, 0.50, 1'b1);
+    expect_register(STATUS, IDLE, "kernel word 7 in the first cycle after rst_cfg_n");
+    new_frames(2 * width * height, 2 * frame_pixels);
+    start_frames();
+    wait_output(out_end, 20000);
+    write_register(CONTROL, 32'h1);
+    poll_idle(out_end, "after the kernel commit");
+  endtask
+
   // MAIN
   initial begin
     int seed;
@@ -1032,6 +1470,8 @@ module tb_mauchline_sr;
       "registers":            test_registers();
       "staging":              test_staging();
       "flat":                 test_flat();
+      "pause_boundary":       test_pause_boundary();
+      "reset_edge":           test_reset_edge();
       default:                fail($sformatf("unknown test %s", test_name));
     endcase
     if (checked_pixels == 0 && test_name != "registers")
