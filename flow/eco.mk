@@ -13,10 +13,9 @@ eco_threads = 8
 
 eco: $(eco_output)
 
-# The stamp as for every route stage. The stage itself runs up to three
-# rounds: a round that stops on a pin without access (FLW-612) hands the
-# pins that the router's log names to the next round, which opens their
-# nets too. Each stopped round's log is kept.
+# The stamp as for every route stage. The stage runs the incremental route
+# first. A round that it ends with FLW-612 is kept as eco_incremental.log,
+# and the stage runs again in a fresh session with the full reroute.
 $(ROUTE_DIR)/eco.sha256: route-inputs $(eco_inputs)
 	@mkdir -p $(ROUTE_DIR)
 	@sha256sum $(eco_inputs) $(ROUTE_SCRIPTS)/settings.tcl $(ROUTE_SCRIPTS)/route_settings.tcl \
@@ -24,12 +23,9 @@ $(ROUTE_DIR)/eco.sha256: route-inputs $(eco_inputs)
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(eco_output): $(ROUTE_DIR)/eco.sha256
-	rm -f $(ROUTE_DIR)/eco_open_pins.txt $(ROUTE_DIR)/eco_round*.log
-	for round in 1 2 3; do \
-	  export ECO_ROUND=$$round; \
-	  $(ROUTE_RUN) -threads $(eco_threads) -exit -log $(ROUTE_DIR)/eco.log $(ROUTE_SCRIPTS)/eco.tcl && exit 0; \
-	  cp $(ROUTE_DIR)/eco.log $(ROUTE_DIR)/eco_round$$round.log; \
-	  grep -q 'FLW-0612' $(ROUTE_DIR)/eco.log || exit 1; \
-	  grep -o 'DRT-1231\] Pin [^ ]* does not have access point' $(ROUTE_DIR)/eco.log | cut -d' ' -f3 \
-	    >> $(ROUTE_DIR)/eco_open_pins.txt; \
-	done; exit 1
+	rm -f $(ROUTE_DIR)/eco_incremental.log
+	export ECO_METHOD=incremental; $(ROUTE_RUN) -threads $(eco_threads) -exit -log $(ROUTE_DIR)/eco.log \
+	  $(ROUTE_SCRIPTS)/eco.tcl && exit 0; \
+	grep -q 'FLW-0612' $(ROUTE_DIR)/eco.log || exit 1; \
+	cp $(ROUTE_DIR)/eco.log $(ROUTE_DIR)/eco_incremental.log; \
+	export ECO_METHOD=full; $(ROUTE_RUN) -threads $(eco_threads) -exit -log $(ROUTE_DIR)/eco.log $(ROUTE_SCRIPTS)/eco.tcl

@@ -157,36 +157,6 @@ foreach name [dict keys $changed] {
     dict unset changed $name
   }
 }
-# NETS OPENED AFTER A PIN WITHOUT ACCESS
-# An earlier round of this stage stopped on pins without access; make lists
-# them (instance/pin, as the router names them), and their nets are routed
-# again with the changed ones.
-set opened 0
-if {[file exists $route_dir/eco_open_pins.txt]} {
-  set input [open $route_dir/eco_open_pins.txt]
-  set pins [lsort -unique [split [string trim [read $input]] \n]]
-  close $input
-  foreach pin $pins {
-    if {![regexp {^(.+)/([^/]+)$} $pin -> inst_name pin_name]} {
-      utl::error FLW 613 "unread line in eco_open_pins.txt: $pin"
-    }
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $inst_name]]
-    }
-    if {$inst eq "NULL" || [set iterm [$inst findITerm $pin_name]] eq "NULL" || [$iterm getNet] eq "NULL"} {
-      utl::error FLW 614 "pin $pin named by the router is not in the database"
-    }
-    set net [$iterm getNet]
-    if {![$net isSpecial] && ![dict exists $changed [$net getName]]} {
-      dict set changed [$net getName] 1
-      incr opened
-    }
-    puts "eco: pin $pin without access, net [$net getName] opened"
-  }
-}
-puts "eco: $opened nets opened after pins without access"
-
 set output [open $route_dir/eco_changed_nets.txt w]
 puts $output [join [lsort [dict keys $changed]] \n]
 close $output

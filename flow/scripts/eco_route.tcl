@@ -1,12 +1,14 @@
 # ROUTE OF THE CHANGED NETS
-# Three methods, in order, each tried only when the one before fails:
+# The stage runs in up to two make rounds, each a session of its own:
 # - incremental: the router on the repaired database itself, with the wires
 #   of the changed nets removed and every other wire in place;
-# - scratch: the changed nets routed in a session of their own, with the
-#   other wires around them held as special shapes, and spliced back;
-# - full: every signal wire removed and the whole block routed again.
-# The first is the default; it needs about the memory of a full route, so the
-# stage runs alone. The stage records the method it used.
+# - full: every signal wire but the clock tree's removed and the block routed
+#   again from its guides, the listed fallback.
+# A third method, the scratch route (the changed nets routed in a session of
+# their own, with the other wires held as special shapes, and spliced back),
+# runs only when ECO_METHOD=scratch is set by hand. The incremental route
+# needs about the memory of a full route, so the stage runs alone. The stage
+# records the method it used.
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
 set scratch_dir $route_dir/eco_scratch
@@ -161,42 +163,34 @@ proc encode_wire {net entry} {
 # INCREMENTAL ROUTE
 # The router keeps every wire it finds and routes the nets without one. It
 # may also move a neighbour's wire to clear a marker, so the nets it changed
-# are counted from the wires below. A pin without access (DRT-1231) stopped
-# it on release 1.2's first try, on a scan flop's SE pin that the repair had
-# not touched. The error names no pin to the script, and the router keeps its
-# memory after it, so the stage stops (FLW-612), and make runs it again with
-# the nets of the pins that the log names opened, up to three rounds; the
-# third round goes on to the next method instead.
-set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 3}]
-set route_method incremental
+# are counted from the wires below. In recovery-3 it stopped on pins without
+# access (DRT-1231) on untouched scan flops in three rounds, each after
+# opening the nets that the round before named, and the whole-block reroute
+# that then ran in the same session stalled at 596 markers. So a failed
+# incremental route now ends the session (FLW-612), and make starts the
+# full reroute in a fresh one.
+set route_method [expr {[info exists ::env(ECO_METHOD)] ? $::env(ECO_METHOD) : "incremental"}]
+if {$route_method ni {incremental scratch full}} {
+  utl::error FLW 611 "unknown ECO_METHOD $route_method"
+}
 set violations -1
 set_thread_count $route_threads
-set start [clock seconds]
-set failed [catch {
-  detailed_route -output_drc $route_dir/eco_drc.rpt -output_maze $route_dir/eco_maze.log \
-    -drc_report_iter_step 5 -verbose 1
-} message]
-puts "eco: incremental route took [expr {[clock seconds] - $start}] s"
-if {!$failed} {
-  set violations [detailed_route_num_drvs]
-  puts "eco: incremental route left $violations routing violations"
-} else {
-  puts "eco: incremental route failed: $message"
-  if {[string match *DRT-1231* $message] && $eco_round < 3} {
-    utl::error FLW 612 "a pin without access stopped the incremental route in round $eco_round;\
-      the stage runs again with the nets of the pins that the log names opened"
+if {$route_method eq "incremental"} {
+  set start [clock seconds]
+  set failed [catch {
+    detailed_route -output_drc $route_dir/eco_drc.rpt -output_maze $route_dir/eco_maze.log \
+      -drc_report_iter_step 5 -verbose 1
+  } message]
+  puts "eco: incremental route took [expr {[clock seconds] - $start}] s"
+  if {!$failed} {
+    set violations [detailed_route_num_drvs]
+    puts "eco: incremental route left $violations routing violations"
+  } else {
+    puts "eco: incremental route failed: $message"
   }
-}
-if {$failed || $violations != 0} {
-  # Wires of the changed nets that a failed route may have left are removed
-  # before the next method.
-  foreach name [dict keys $boxes] {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
+  if {$failed || $violations != 0} {
+    utl::error FLW 612 "the incremental route failed; make runs the stage again with the full reroute"
   }
-  set route_method scratch
 }
 
 # ROUNDS
@@ -233,9 +227,7 @@ if {$route_method eq "scratch"} {
     }
     puts "eco: round $round scratch session took [expr {[clock seconds] - $start}] s"
     if {$failed} {
-      puts "eco: the scratch session of round $round failed: $message"
-      set route_method full
-      break
+      utl::error FLW 615 "the scratch session of round $round failed: $message"
     }
 
     set input [open $scratch_dir/scratch_routed.def]
@@ -351,25 +343,33 @@ if {$route_method eq "scratch"} {
   }
 }
 if {$route_method eq "scratch" && $violations != 0} {
-  puts "eco: markers on changed nets remain after three rounds"
-  set route_method full
+  utl::error FLW 615 "markers on changed nets remain after three scratch rounds"
 }
 
 # FULL REROUTE
-# Only when the other two methods fail. Every signal wire is removed and the
-# whole block is routed again from its guides, which took 87 to 100 minutes
-# and about 24 GB on 8 threads.
+# Only when the incremental route has failed. Every signal wire but the
+# clock tree's is removed and the block is routed again from its guides.
+# The clock nets keep the wires of the routed database, since the repair
+# leaves them alone and their reroute in recovery-3 left most of the 596
+# markers against the rails.
 if {$route_method eq "full"} {
-  utl::warn FLW 610 "ECO ROUTE FALLBACK: the incremental and scratch routes failed, every signal net is routed again"
+  utl::warn FLW 610 "ECO ROUTE FALLBACK: the incremental route failed, every signal net but the clock tree's is routed again"
   puts "eco: ECO ROUTE FALLBACK, full reroute of the block"
+  set kept 0
   foreach net [$block getNets] {
     set wire [$net getWire]
-    if {![$net isSpecial] && $wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+    if {[$net isSpecial] || $wire eq "NULL"} continue
+    if {[$net getSigType] eq "CLOCK" && ![dict exists $boxes [$net getName]]} {
+      incr kept
+      continue
     }
+    odb::dbWire_destroy $wire
   }
+  puts "eco: $kept clock nets keep their wires"
+  set start [clock seconds]
   detailed_route -output_drc $route_dir/eco_drc.rpt -output_maze $route_dir/eco_maze.log \
     -drc_report_iter_step 5 -verbose 1
+  puts "eco: full reroute took [expr {[clock seconds] - $start}] s"
   set violations [detailed_route_num_drvs]
 }
 
