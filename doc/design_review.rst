@@ -82,7 +82,10 @@ Serious findings
        synchronized reset is active.
      - bench runs ``reset_pix_ready_low`` and ``reset_pix_ready_high``
        (``out_valid`` low from the reset, the next output starts with
-       ``out_sof``)
+       ``out_sof``), and the extra bench run ``reset_edge`` (each reset
+       alone with both streams moving and an acknowledge due: no pixel
+       moves and no ``cfg_ack`` comes from the first edge at which the reset
+       acts until the domain has left reset)
    * - R6
      - The farthest sinks are about 310 um from the southwest clock pin. Wire
        alone is about 170 ps, and a stock tree at this size was about 300 ps,

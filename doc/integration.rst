@@ -327,13 +327,21 @@ Resets
 Each must be held for at least three cycles of its own clock with the clock
 running. Both edges of each pass a two-stage synchronizer, and the domain is
 then reset synchronously, because ASAP7's scan flops have no asynchronous
-reset. The domain therefore enters and leaves reset two rising edges after
-the pin changes, or three where the pin changes close to an edge.
+reset. Counting rising edges of the domain's clock from the first one after
+the pin falls (``E1``), the domain enters reset at ``E3``, the first edge at
+which its registers take their reset values, or at ``E4`` where the pin
+falls close to an edge. The ports and the register port work normally until
+then. From that edge until the domain has left reset, ``in_ready`` and
+``out_valid`` (pixel side) or ``cfg_ack`` (register port) are 0, so no pixel
+moves and no transaction ends. The domain leaves reset at the third rising
+edge after the pin rises, or the fourth close to an edge, and those outputs
+can be 1 from the cycle after it.
 
-- After ``rst_pix_n``, the block is paused and idle, with ``in_ready`` and
-  ``out_valid`` at 0 until the domain has left reset. The kernels in the
+- After ``rst_pix_n``, the block is paused and idle. The kernels in the
   macros are kept, and the other pixel-side registers take their reset
   values.
+- A request presented before the register port enters reset that has no
+  ``cfg_ack`` by then is a transaction cut by the reset.
 - After ``rst_cfg_n``, the register port takes a request from the first
   cycle after its domain leaves reset. A request in the first cycle after
   either reset is carried out once and acknowledged once.

@@ -137,7 +137,9 @@ Ports
      - scan chain outputs (0 in the RTL; chains are stitched in layout)
 
 Every stream and register-port signal is driven from, or captured in, a
-register next to its pin.
+register next to its pin. ``in_ready``, ``out_valid`` and ``cfg_ack`` then
+pass one gate with their domain's synchronized reset, so that each is 0 from
+the first edge at which its domain is in reset (Resets).
 
 Streams
 -------
@@ -175,7 +177,9 @@ pixel after the previous row's end, or with the start-of-frame pixel.
      -
    * - ``in_eol`` on column ``c < W - 1``
      - keeps the pixel, then holds ``in_ready`` low and fills columns
-       ``c + 1`` .. ``W - 1`` with copies of it
+       ``c + 1`` .. ``W - 1`` with copies of it. The port may take one more
+       pixel before ``in_ready`` falls, and keeps it as the first pixel of
+       the next row
      - ``early_eol``
    * - no ``in_eol`` on column ``W - 1``
      - keeps the pixel as the row's last, then takes and drops pixels up to
@@ -186,18 +190,28 @@ pixel after the previous row's end, or with the start-of-frame pixel.
      -
 
 A frame ends with the last pixel of row ``H - 1``, after which the port waits
-for the next start-of-frame.
+for the next start-of-frame. Where that pixel has no ``in_eol``, the port
+first drops pixels up to and including the next one with ``in_eol``.
 
 Pause and idle
 ~~~~~~~~~~~~~~
 
-``pause`` is looked at only while the input port waits for a start-of-frame.
-A frame whose start-of-frame has been taken always finishes. With ``pause``
-set, the port holds ``in_ready`` low at the frame boundary. The block is idle
-when ``pause`` is set, the port waits for a start-of-frame, and every pixel of
-every frame taken has left the output port. ``pause`` is set by reset, so the
-block comes out of reset idle and the kernels can be loaded before the first
-frame. Clearing ``pause`` lets the port take the next start-of-frame.
+The input port follows the frame position of every pixel as it is taken at
+the pins, and ``pause`` is looked at only once a frame has ended there. With
+``pause`` set, the port holds ``in_ready`` low at the frame boundary, from the
+cycle after it takes the pixel that ends a frame until ``pause`` is cleared.
+That pixel is the last of row ``H - 1``, the pixel with ``in_eol`` that ends
+that row early, or the dropped pixel with ``in_eol`` after a late end of
+that row. A frame whose start-of-frame has been taken always finishes.
+``pause`` is a pixel-side register, so ``in_ready`` falls in the cycle after
+a write of ``pause`` takes effect there, and a start-of-frame taken in that
+cycle starts its frame.
+
+The block is idle when ``pause`` is set, the port waits for a start-of-frame
+with no pixel held, and every pixel of every frame taken has left the output
+port. ``pause`` is set by reset, so the block comes out of reset idle and the
+kernels can be loaded before the first frame. Clearing ``pause`` lets the
+port take the next start-of-frame.
 
 Register port
 -------------
@@ -205,11 +219,15 @@ Register port
 A transaction starts when ``cfg_req`` is high with ``cfg_write``,
 ``cfg_addr`` and ``cfg_wdata`` stable, and ends with a one-cycle pulse on
 ``cfg_ack``. The fields must stay stable until that cycle. For a read,
-``cfg_rdata`` holds the data in the cycle of ``cfg_ack`` and keeps it until
-the next acknowledge. For a write, ``cfg_rdata`` is 0 with ``cfg_ack``. The
-master may drop ``cfg_req`` or present the next transaction in the cycle
-after ``cfg_ack``. A transaction takes a few cycles of each clock, because it
-crosses to the pixel side and back through two-stage synchronizers.
+``cfg_rdata`` holds the data in the cycle of ``cfg_ack``, and for a write it
+is 0 with ``cfg_ack``. ``cfg_rdata`` keeps its value until the next
+acknowledge, 0 after a write. The master may drop ``cfg_req`` or present the
+next transaction in the cycle after ``cfg_ack``. A transaction takes a few
+cycles of each clock, because it crosses to the pixel side and back through
+two-stage synchronizers.
+
+``clk_cfg`` may be stopped between transactions. The pixel side runs on
+without it.
 
 Register map
 ~~~~~~~~~~~~
@@ -335,6 +353,14 @@ Reads of unlisted addresses return 0, and writes to them have no effect.
      - none
      - word ``k`` of entry ``e`` at ``0x800 + 8e + k``; reads return 0
 
+The ``late_eol``, ``early_eol`` and ``missing_sof`` bits are set when the
+input port hands the pixel concerned on to the input lines, or drops it, and
+not when the pixel is taken. The input lines hold the port back while they
+are full, so with the output stalled a bit can be set long after its pixel
+was taken, and a clear written in between does not remove it. Each bit is
+set at the latest once every frame then in the block has left the output
+port.
+
 "rw, idle" and "wo, idle" registers hold the filter state. A write to one of
 them is applied only while the block is idle. At any other time it is
 acknowledged without effect and sets ``refused``. ``CONTROL`` and ``STATUS``
@@ -388,9 +414,13 @@ Where requests meet
    * - kernel write against kernel read
      - cannot meet: the macros are read only for valid pixels, written only
        while idle
-   * - ``pause`` written in the cycle that a start-of-frame is taken
+   * - ``pause`` written in the cycle that a start-of-frame is taken, or in
+       the cycle before
      - the frame is taken and finishes; the block goes idle after its last
        output pixel
+   * - ``pause`` set before a frame ends at the pins
+     - ``in_ready`` is 0 from the cycle after the frame's last pixel is
+       taken, and the next start-of-frame waits until ``pause`` is cleared
    * - ``pause`` cleared
      - the input port takes the next start-of-frame
    * - ``STATUS`` bit set by the block in the cycle that software clears it
@@ -411,10 +441,24 @@ kernel macros keep their contents. ``rst_cfg_n`` clears the register port's
 handshake and its ``cfg_ack`` and ``cfg_rdata`` registers. Neither reset
 touches the other side's registers.
 
-While ``rst_pix_n`` is active, and for the few cycles its synchronizer needs
-after, ``in_ready`` and ``out_valid`` are 0, so no pixel moves. Pixels of a
-frame cut by the reset are lost, and after it the output starts with a new
-frame's ``out_sof``.
+Each reset pin passes a two-stage synchronizer on its domain's clock. Where
+the pin falls between rising edges ``E0`` and ``E1``, away from both, the
+synchronizer takes it at ``E1`` and ``E2``, and the domain enters reset at
+``E3``, the first edge at which its registers take their reset values. Where
+the pin changes close to an edge, each of these edges may be one later. Up
+to ``E2`` the ports and the register port work normally, so a transfer at
+``E1`` or ``E2`` completes. From ``E3`` until the domain has left reset,
+``in_ready`` and ``out_valid`` (pixel reset) or ``cfg_ack`` (configuration
+reset) are 0, so no pixel moves and no transaction ends. Where the pin rises
+between ``R0`` and ``R1``, the registers take their reset values for the
+last time at ``R2``, and the domain leaves reset at ``R3``, the first edge at
+which it runs normally. The three outputs can be 1 again from the cycle
+after ``R3``.
+
+Pixels of a frame cut by a pixel reset are lost, and after it the output
+starts with a new frame's ``out_sof``. A request that the master presents
+before the configuration side enters reset, and that has no ``cfg_ack`` by
+then, is a transaction cut by the reset (table below).
 
 .. list-table:: One-sided resets and the register port
    :header-rows: 1
@@ -436,7 +480,8 @@ frame's ``out_sof``.
    * - pixel reset after ``cfg_ack``
      - no effect on the register port
    * - configuration reset during a transaction
-     - no ``cfg_ack``; the pixel side may or may not have carried it out.
+     - no ``cfg_ack`` from ``E3``, even where the acknowledge was due at
+       that edge; the pixel side may or may not have carried it out.
        After the reset the port takes no request until the pixel side has
        finished the cut handshake
    * - request while the configuration side is in reset

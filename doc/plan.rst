@@ -538,8 +538,21 @@ Input port
 straight from the pins. ``in_ready`` is set for the next cycle only when the
 second entry will be empty, so a pixel taken in the cycle that the port
 stops is never lost. A small state machine (waiting, in a row, padding,
-dropping) applies the input checks of the interface notes and counts the
-column and row against the frame size. The padding copies are the early
+dropping) applies the input checks of the interface notes to the pixel at
+the head of the buffer and counts the column and row against the frame size.
+It decides on a pixel as soon as the pixel reaches the head, whatever
+``pause`` is, so a start-of-frame that was taken always starts its frame.
+
+The head decides one or more cycles after a pixel was taken, and by then
+``in_ready`` may have let the next one in. So a second, smaller machine
+(waiting, in a row, dropping) follows the same row and frame rules at the
+pins, on each pixel in the cycle it is taken, with its own column and row
+counters. ``pause`` acts only through it: ``in_ready`` is held low while it
+waits for a start-of-frame and ``pause`` is set, which takes ``in_ready`` low
+in the cycle after the pixel that ends a frame is taken. The port reports
+waiting to the idle logic only when the head machine waits with the buffer
+empty. ``in_ready`` leaves the port through one AND gate with the pixel
+domain's synchronized reset (Resets). The padding copies are the early
 end-of-line pixel itself, kept at the head of the buffer until column
 ``W-1`` is sent, and ``in_ready`` is held low meanwhile. The port hands on
 each pixel with flags for the last column and the last pixel of the frame.
@@ -927,8 +940,9 @@ leave in order, the output entry always holding the older one.
      - contents
      - reset
    * - output entry
-     - ``out_valid``, ``out_data``, ``out_sof``, ``out_eol``, ``eof``; all
-       but ``out_valid`` behind a gate enabled while the entry is free
+     - valid (``out_valid`` through an AND gate with the synchronized
+       reset), ``out_data``, ``out_sof``, ``out_eol``, ``eof``; all but the
+       valid bit behind a gate enabled while the entry is free
      - valid and flags 0
    * - skid entry
      - valid, pixel, ``sof``, ``eol``, ``eof``
@@ -1119,11 +1133,12 @@ Registers
      - ``clk_cfg``
      - 0
      - ``handshake_req`` at the last two edges
-   * - ``cfg_ack``, ``cfg_rdata``
+   * - ``ack_pulse``, ``cfg_rdata``
      - 33
      - ``clk_cfg``
      - 0
-     - acknowledge and read data at the pins
+     - acknowledge and read data at the pins (``cfg_ack`` through an AND
+       gate with the synchronized reset)
    * - ``armed``
      - 1
      - ``clk_pix``
@@ -1290,6 +1305,17 @@ register to its reset value, and sets the pause bit. The kernel macros keep
 their contents. A configuration reset clears the register port's own state.
 The outcome of every transaction that a one-sided reset cuts is given in the
 interface notes.
+
+The synchronized reset rises after the second edge and acts at the third
+(``E3`` in the interface notes). A handshake register loaded at the second
+edge would still show its old value at the third, and a transfer would then
+meet a port in reset. ``in_ready``, ``out_valid`` and ``cfg_ack`` are
+therefore their registers ANDed with the inverted synchronized reset, so each
+falls right after the second edge and is 0 at the third and at every edge
+until the domain has left reset. The gate is the only logic between these
+registers and their pins. It adds the reset net's delay to the
+clock-to-output paths of the three pins, which keep their budgets (stream
+port slack table in the integration notes).
 
 Synthesis
 ---------
@@ -1507,11 +1533,12 @@ Exceptions
 
 ``clk_pix`` and ``clk_cfg`` are asynchronous, so no path between them is
 timed as a single-cycle path, and none is cut. Every crossing is bounded by
-``set_max_delay -ignore_clock_latency`` to one pixel period and has no hold
-check. A held field is read only after its qualifier has passed a two-stage
-synchronizer, at least two periods of the capturing clock after it was
-launched, so the bound keeps it settled one period ahead of use. No exception
-covers the output-ready path or the kernel path.
+``set_max_delay -ignore_clock_latency`` and has no hold check. The held write
+flag, address and data are read by the pixel side at the third ``clk_pix``
+edge after the request reaches the first synchronizer stage, so they get two
+pixel periods less the skew (1,600 ps). The request, acknowledge and armed
+levels and the held read data get one pixel period. No exception covers the
+output-ready path or the kernel path.
 
 .. list-table::
    :header-rows: 1
@@ -1533,7 +1560,7 @@ covers the output-ready path or the kernel path.
      - both
      - acknowledge and armed levels into their synchronizers
    * - ``hold_write``, ``hold_addr``, ``hold_wdata`` to ``clk_pix``
-     - 841.75 ps, no hold
+     - 1,600 ps, no hold
      - both
      - held fields, read after the synchronized request
    * - ``pixel_rdata`` to ``clk_cfg``
@@ -2450,8 +2477,21 @@ These checks hold in every run:
   reset for four ``clk_cfg`` edges. ``cfg_rdata`` is 0 with a write
   acknowledge.
 - From the third ``clk_pix`` edge after ``rst_pix_n`` falls until it rises,
-  ``in_ready`` and ``out_valid`` are 0. The first two edges are left to the
-  reset synchronizer.
+  ``in_ready`` and ``out_valid`` are 0 (checked between edges, after that
+  edge). The extra bench run ``reset_edge`` checks the edge itself.
+
+The ``cfg_ack`` check above is stricter than the port. A transaction may
+end at ``E1`` or ``E2`` (interface notes, Resets), where ``rst_cfg_n`` is
+already low, and the check would fail it, so no run lets an acknowledge
+fall due at those edges. Sign-off allows the bench twelve runs, which the
+runs above up to ``test=flat`` fill, so ``pause_boundary`` and
+``reset_edge`` stand as an extra bench of the same testbench
+(``[[extra_bench]]`` in the sign-off configuration). Sign-off runs an extra
+bench in its coverage and mutant checks, where each run must pass, but not
+in its bench and gate-level checks, and it does not count it at a release.
+In ``pause_boundary`` the first frame with early end-of-lines matches no
+case, so its padded output is compared with the same frame sent without
+``pause`` in the same run, not with the model.
 - While ``pause`` is set and the port waits for a start-of-frame,
   ``in_ready`` is 0.
 
@@ -2538,6 +2578,31 @@ kernel-to-pixel misalignment always fails the bench.
      - ``idle`` reads 1 after the frames. The generator stops unless frame 0
        equals release 1.0's output, the review's windows take their listed
        buckets, and every window whose bucket changes also changes its pixel
+   * - ``test=pause_boundary`` (extra bench)
+     - the reset case's 48x4 frame sent twice with no source gaps, ``pause``
+       written in the first frame's row 1: the next start-of-frame offered
+       from the cycle after the last pixel, after an early end-of-line on
+       the last row (and on row 0's start-of-frame), and, on the flat case's
+       48x8 frame, with a 100-cycle output stall from column 44 of the last
+       row and the next start-of-frame offered at once or 13 cycles later;
+       17 trials of a start-of-frame offered 6 to 22 cycles after a
+       ``pause`` request
+     - pause at the frame boundary, idle
+     - ``in_ready`` 0 from the cycle after the last pixel until ``pause`` is
+       cleared; ``idle`` read only once the frame's output has left; the
+       next frame complete and correct after the clear; a start-of-frame
+       that is taken finishes its frame with ``pause`` set, and both
+       outcomes occur among the trials
+   * - ``test=reset_edge`` (extra bench)
+     - four pixel resets (3 to 12 edges, the pin falling at 0.36 to 0.64 of
+       the cycle) with both streams moving on every cycle, and four
+       configuration resets, each cutting a read whose acknowledge is due
+       at the second or third edge; a transaction in the first cycle after
+       each reset
+     - R5, resets alone
+     - no pixel moves and no ``cfg_ack`` comes from ``E3`` through ``R3``;
+       the transaction after each reset is carried out and acknowledged
+       once, and two frames then pass
 
 In the flat run, bucket 0 of each phase holds a kernel of about a quarter
 of unit gain and the other entries one near unit gain, so every window that
@@ -2619,6 +2684,22 @@ proves with Yosys's SAT solver, over all 50 input bits, that the result is
 unchanged: complete, since the function is combinational. Holding bit 0 at 1
 is equivalent too, so ``make compare-proof-bad`` holds bit 9 at 1 and must
 find a counterexample.
+
+With the two extra runs the check caught 27 of 30 mutants over all
+modules and 19 of 20 in control logic (the check at its default seed, on
+commit 98aca1a). Two of the survivors, and three more drawn with
+``--seed 2``, sit in the input port's column count at the pins
+(``pin_column``, ``pin_last_column``, ``pin_late`` and the dropping state).
+That logic cannot change ``in_ready``: a row at the pins always ends on a
+pixel with ``in_eol``, since a late row drops up to the next one, so the
+frame ends at the pins with the ``H``-th end-of-line. Four such mutations
+ran against the original module for 2,000,000 random cycles (3,601 frames)
+with no difference at the outputs, where a mutation of ``pin_last_row``
+differed in 702,620 cycles. A formal proof was not completed (stopped
+undecided after about six minutes), so this rests on simulation. The logic
+stays as it was laid out. A ``skid_sof`` survivor of ``--seed 2`` is killed
+by the back-to-back frames added to ``pause_boundary`` afterwards (a copy
+of that mutation fails it), but the seed-2 draw was not run again.
 
 RTL freeze
 ----------
