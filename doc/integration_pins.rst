@@ -158,43 +158,43 @@
      - scan enable
    * - 0
      - ``clk_pix``
-     - 878
+     - 882
      - ``scan_in[0]``
      - ``scan_out[0]``
      - ``scan_en``
    * - 1
      - ``clk_pix``
-     - 877
+     - 881
      - ``scan_in[1]``
      - ``scan_out[1]``
      - ``scan_en``
    * - 2
      - ``clk_pix``
-     - 878
+     - 882
      - ``scan_in[2]``
      - ``scan_out[2]``
      - ``scan_en``
    * - 3
      - ``clk_pix``
-     - 878
+     - 881
      - ``scan_in[3]``
      - ``scan_out[3]``
      - ``scan_en``
    * - 4
      - ``clk_pix``
-     - 878
+     - 882
      - ``scan_in[4]``
      - ``scan_out[4]``
      - ``scan_en``
    * - 5
      - ``clk_pix``
-     - 877
+     - 881
      - ``scan_in[5]``
      - ``scan_out[5]``
      - ``scan_en``
    * - 6
      - ``clk_pix``
-     - 878
+     - 882
      - ``scan_in[6]``
      - ``scan_out[6]``
      - ``scan_en``

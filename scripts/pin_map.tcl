@@ -157,9 +157,12 @@ append text [table "Supply pins, written by ``scripts/pin_map.tcl`` from the fin
 
 # SCAN CHAINS
 # The chain file gives clock and order. The ports are traced in the database
-# through buffers only, so that a port reached through logic is not reported.
+# through buffers and hold cells only, so that a port reached through logic
+# is not reported.
 proc buffer_input {inst} {
-  if {![string match BUF* [[$inst getMaster] getName]]} {
+  # BUF* and the hold cells HB1 to HB4, which are buffers with delay
+  set master [[$inst getMaster] getName]
+  if {![string match BUF* $master] && ![regexp {^HB[1-4]xp67_} $master]} {
     return ""
   }
   foreach iterm [$inst getITerms] {
