@@ -355,10 +355,10 @@ latest release.
        slews up to 920 ps). After routing only same-footprint Vt swaps and
        the repair's hold and slew cells are meant. The post-route stage
        (``make eco``) does that: slew repair, setup by Vt swaps alone,
-       hold with HB1 to HB4, then a route of only the changed nets, by the
-       router's incremental mode (up to three rounds that open the nets of
-       pins without access), then the scratch route, and the whole-block
-       reroute only as the listed fallback.
+       hold with HB1 to HB4, then a route of only the changed nets in the
+       router's incremental mode, and the whole-block reroute, which keeps
+       the clock nets' wires, in a fresh session when that fails. The
+       scratch route runs only by hand.
      - recovery-2's global route (5,778 cells resized, 526 slew violations
        then repaired, 0 left); before any post-route repair recovery-2's
        routed database has 34 hold endpoints under the 10 ps margin, 3
@@ -368,7 +368,12 @@ latest release.
        all three rounds and the scratch route left 10 markers on changed
        nets, and the whole-block reroute that it then fell back to ended
        with 596 markers, most between clock nets and the rails, so no
-       database was saved (run record, recovery-3). Open.
+       database was saved (run record, recovery-3). signoff-7: 113 nets
+       changed (62 cells added, 3 resized); the incremental route stopped
+       on a pin without access that the repair had not touched, and the
+       whole-block reroute ended with 0 markers; sign-off's slew, slack and
+       routing checks pass (run record, Port repairs). Open for the route
+       of only the changed nets.
    * - P5
      - HB1 to HB4 fall under the ``*xp*`` entry, once kept out for pin
        access, and hold repair would put them in the densest pin clusters.

@@ -17,13 +17,12 @@ Hand-off views
 ``make views`` builds the views into ``build/views`` from the final
 database, which is the ECO stage's result taken through the finish stage.
 ``make signoff`` builds them too. The LEF and the two Liberty models of
-release 1.0 (commit b556faa, signoff-5) are also committed under
-``views/``, and sign-off proves that they equal the rebuilt ones. In
-signoff-5 the GDS is 190 MB, the LEF 22 kB, each Liberty model 102 kB, the
-netlists 6.1 MB and 47 MB, and each SPEF 86 MB. signoff-5 rebuilt every
-stage from an empty build and came to the same figures as signoff-4:
-the LEF and both Liberty models are byte-identical to signoff-4's, and so
-are the sign-off figures.
+main's layout (signoff-7, not released) are committed under ``views/``, and
+sign-off proves that they equal the rebuilt ones. Those of release 1.0 are
+the files of ``views/`` at commit b556faa (signoff-5), and those of release
+1.1 are in ``views/1.1/``. In signoff-7 the GDS is 187 MB, the LEF 22 kB,
+each Liberty model 102 kB, the netlists 5.9 MB and 48 MB, and each SPEF 84
+MB.
 
 .. list-table::
    :header-rows: 1
@@ -106,15 +105,18 @@ Hash). For the chip this means:
 Earliest clock-to-output
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The Liberty models of both releases give each output the clock-to-output
+The Liberty models give each output the clock-to-output
 arc of its latest path. OpenSTA's ``write_timing_model`` fixes the max
 analysis and cannot write the earliest arc, so ``make output-timing``
 measures the earliest and the latest path at every output, in each corner's
 own session, and tabulates the largest difference of each port. It reads
 the final database, as ``make views`` does. The gap is in the
 clock tree to the port registers, because the early analysis takes each
-load pin's capacitance at the low end of its Liberty range. Release 1.0's
-figures were measured on signoff-5's database with ``make output-timing``.
+load pin's capacitance at the low end of its Liberty range. On main's
+layout the gap of ``in_ready``, ``out_valid`` and ``cfg_ack`` is also the
+reset synchronizer's path through their AND gate, which is their latest
+path. Release 1.0's figures were measured on signoff-5's database, and
+main's on signoff-7's, with ``make output-timing``.
 
 .. list-table:: Earliest clock-to-output, ahead of the model's arc (ps)
    :header-rows: 1
@@ -124,75 +126,96 @@ figures were measured on signoff-5's database with ``make output-timing``.
      - 1.0, FF
      - 1.1, SS
      - 1.1, FF
+     - main, SS
+     - main, FF
    * - ``in_ready``
      - 27.4
      - 16.3
      - 27.4
      - 16.3
+     - 76.0
+     - 46.7
    * - ``out_eol``
      - 31.6
      - 18.7
      - 31.6
      - 18.7
+     - 30.3
+     - 18.0
    * - ``out_sof``
      - 31.3
      - 18.5
      - 31.3
      - 18.5
+     - 30.3
+     - 18.0
    * - ``out_valid``
      - 32.5
      - 18.6
      - 32.5
      - 18.6
+     - 233.3
+     - 170.3
    * - ``out_data``
      - 32.3
      - 19.0
      - 32.3
      - 19.0
+     - 32.2
+     - 18.9
    * - ``cfg_ack``
      - 10.5
      - 5.2
      - 10.5
      - 5.2
+     - 70.1
+     - 36.2
    * - ``cfg_rdata``
      - 13.8
      - 6.6
      - 13.8
      - 6.6
+     - 15.4
+     - 7.3
 
 The figures of release 1.1 were measured by the targets of commit a4578cc
 on eco1-dev-2's final database, whose DEF signoff-6 rebuilt byte for byte,
 and equal release 1.0's. A hold check at the top must take the model's arc
 less these differences.
 
-Release 1.2 (in progress)
--------------------------
+Main's layout (not released)
+----------------------------
 
-Release 1.2 places and routes release 1.1's function again in the same
-outline, pins and power grid, to take back area and power (run record,
-Release 1.2: area and power recovery). It is not released. What the chip
-can rely on, as checked on the development run recovery-2:
+Main places and routes release 1.1's function, with the two port repairs
+of the interface notes, in the same outline, pins and power grid, with the
+flow that release 1.2 started (run record, Port repairs). It is not
+released. What the chip can rely on, as checked on signoff-7:
 
 - Ports, pins, pin shapes, pin order, supply pins and the outline are
-  release 1.1's. ``make lef-compare`` checks the new abstract against
-  ``views/1.1/mauchline_sr.lef`` and passed on recovery-2.
-- The LEF's obstructions now cover the whole die (0 0 201.906 281.88) on
-  every layer that the block uses, where release 1.1's ended at 280.931 um.
-  The chip still routes over the block on M8 and M9 only.
-- The clock files' mean ``clk_pix`` insertion stays within 10 ps of release
-  1.1's (``make clock-mean``): recovery-2 gave 259.4 ps at SS and 180.7 ps
-  at FF, against 264.2 and 187.7 ps.
+  release 1.1's. ``make lef-compare`` checks the abstract against
+  ``views/1.1/mauchline_sr.lef`` and passed on signoff-7.
+- The LEF's obstructions cover the whole die (0 0 201.906 281.88) on every
+  layer that the block uses, where release 1.1's ended at 280.931 um. The
+  chip still routes over the block on M8 and M9 only.
+- The clock files' mean ``clk_pix`` insertion is 258.0 ps at SS and 179.9
+  ps at FF, against release 1.1's 264.2 and 187.7 ps (``make
+  clock-mean``). The compositor's clock follows the new mean.
 - The netlist and both Liberty models change, since every cell is placed
-  and sized again. The netlist now holds ASAP7's ``xp`` cells, the hold
-  cells HB1 and HB4 among them, which the chip's timing and LVS set-up must
-  read from the same libraries as the other cells.
+  and sized again. The netlist holds ASAP7's ``xp`` cells, the hold cells
+  HB1 and HB4 among them, which the chip's timing and LVS set-up must read
+  from the same libraries as the other cells.
+- ``in_ready``, ``out_valid`` and ``cfg_ack`` pass an AND gate with their
+  domain's synchronized reset, so each model's arc for them is the latest
+  path, which comes from the reset synchronizer, and their earliest path
+  from the port register is up to 233.3 ps ahead of it (``out_valid`` at
+  SS, table below).
 
 Pins
 ----
 
 The tables below are written by ``make pin-map`` (``scripts/pin_map.tcl``)
-from the final database and the stitching stage's chain file, here those of
-signoff-5. Positions are pin centres in um from the die's SW corner, along
+from the final database and the scan order stage's chain file, here those of
+signoff-7. Positions are pin centres in um from the die's SW corner, along
 the edge: from the west edge for pins on the south edge, and from the south
 edge for pins on the west and east edges. Every signal pin is a 0.024 x
 0.084 um rectangle at the die edge, and the bits of a bus stand 0.768 um
@@ -319,6 +342,40 @@ exactly and its SS figures within 0.8 ps.
 
 The closest east path is ``out_ready`` into the output port's clock-gate enable (``u_out_port.u_gate_head``), +56.8 ps at
 SS.
+
+.. list-table:: Stream port slack of main's layout (signoff-7's final database), functional constraints, finish stage's extraction
+   :header-rows: 1
+
+   * - path
+     - setup SS
+     - hold SS
+     - setup FF
+     - hold FF
+   * - east outputs (``out_*``)
+     - +86.1 ps
+     - +131.6 ps
+     - +222.8 ps
+     - +68.4 ps
+   * - ``out_ready`` in
+     - +53.7 ps
+     - +70.8 ps
+     - +221.8 ps
+     - +22.4 ps
+   * - west inputs (``in_*``)
+     - +24.2 ps
+     - +75.1 ps
+     - +203.3 ps
+     - +25.8 ps
+   * - ``in_ready`` out
+     - +102.2 ps
+     - +226.8 ps
+     - +272.4 ps
+     - +107.3 ps
+
+On main's layout the closest east output is ``out_valid``, whose latest
+path comes from the pixel side's reset synchronizer through the AND gate
+(sign-off: +87.9 ps at SS). The closest path of all is a west input, +24.2
+ps at SS.
 
 Resets
 ------
