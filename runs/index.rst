@@ -378,3 +378,17 @@ means the step was not reached or not measured.
      - 80 cells added, 7 resized, 155 to 158 nets changed; stopped at the
        post-route stage
      - Release 1.2: area and power recovery
+   * - ``signoff-7``
+     - f942299, main's checkout, empty build on a new machine
+     - main with the port repairs: whole flow, post-route stage (whole-block
+       reroute after the incremental route stopped), views, sign-off, own
+       checks
+     - sign-off setup func SS +13.0, shift SS +514.0
+     - 0
+     - sign-off +9.5 at FF, +15.9 at TT, +27.9 at SS, both modes
+     - 0 on every layer
+     - 0 router violations, 0 sign-off DRC
+     - 6,938.0 um2; 47,232 synthesized; 62 cells added and 3 resized after
+       routing; 66.59 mW; SIGNOFF PASS (29 passed), SIGNOFF RUN OPEN
+       (clock-final skew 53.2 ps against 45.1)
+     - Port repairs
